@@ -1,0 +1,690 @@
+===================================
+Molokai-SRH ports and registers
+===================================
+
+This document gives what is seen at the ports of ``molokai`` and in its
+registers, in enough detail to verify the block from its ports. Packets cross
+the block on two AXI4-Stream buses on ``clk``. A failure-event port on ``clk``
+writes the liveness vector. The tables, the epoch flip and the counters are
+reached over a register ring on ``ring_clk``. The packet outcomes and the
+rewrite are defined in *Molokai-SRH specification*, section Packet outcomes.
+
+The top module has one parameter, ``SKID_DEPTH`` (output skid entries, 4 to
+12, default 8).
+
+Ports
+=====
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 14 48
+
+   * - name
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 200 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+
+Packet in
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 14 48
+
+   * - name
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``s_axis_tdata``
+     - in
+     - 512
+     - clk
+     - beat data, byte b in bits [8b+7:8b] (lane b)
+   * - ``s_axis_tkeep``
+     - in
+     - 64
+     - clk
+     - bit b set when lane b holds a packet byte
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of the packet
+   * - ``s_axis_tuser``
+     - in
+     - 32
+     - clk
+     - [10:0] destination index on the first beat, other bits and later
+       beats ignored
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - beat offered
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - beat taken at the rising edge where both are high, from a flop
+
+Packet out
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 14 48
+
+   * - name
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``m_axis_tdata``
+     - out
+     - 512
+     - clk
+     - beat data, lanes as on ``s_axis``
+   * - ``m_axis_tkeep``
+     - out
+     - 64
+     - clk
+     - valid lanes
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - last beat of the packet
+   * - ``m_axis_tuser``
+     - out
+     - 32
+     - clk
+     - [8:0] next hop on every beat of the packet, [31:9] zero ([9] and
+       [12:10] reserved for the late change's punt flag and reason)
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - beat offered, from a flop
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - beat taken at the rising edge where both are high
+
+Failure events
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 14 48
+
+   * - name
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``fail_valid``
+     - in
+     - 1
+     - clk
+     - event offered
+   * - ``fail_index``
+     - in
+     - 9
+     - clk
+     - next hop 0 to 511
+   * - ``fail_up``
+     - in
+     - 1
+     - clk
+     - new state of the next hop, 1 up and 0 down
+   * - ``fail_ready``
+     - out
+     - 1
+     - clk
+     - event taken at the rising edge where both are high, from a flop
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 14 48
+
+   * - name
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - a ring word is present
+   * - ``ring_in_first``
+     - in
+     - 1
+     - ring_clk
+     - the word is word 0 of a frame
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ring_clk
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - a ring word is present
+   * - ``ring_out_first``
+     - out
+     - 1
+     - ring_clk
+     - the word is word 0 of a frame
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ring_clk
+     - ring word
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 14 48
+
+   * - name
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - shift enable, also the test enable of every clock gate, 0 in
+       functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - chain inputs, chain 15 on ``ring_clk``, chains 0 to 14 on ``clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - chain outputs, tied low in the RTL until the chains are stitched
+
+Packet streams
+==============
+
+Both streams follow AXI4-Stream. A beat moves at a rising edge of ``clk`` at
+which ``tvalid`` and ``tready`` are both high. The block takes no notice of
+``s_axis`` inputs in any other cycle and asks nothing more of the classifier.
+Once ``m_axis_tvalid`` is high, it and the beat on ``m_axis`` stay unchanged
+until the beat is taken. While ``m_axis_tvalid`` is low the other ``m_axis``
+outputs carry no meaning.
+
+Lanes and packets
+-----------------
+
+* Byte 0 of a packet is lane 0 of its first beat, and packet byte q lies in
+  beat q/64 (beat 0 is the first), lane q mod 64.
+* Every beat but the last has all 64 ``tkeep`` bits set. The last beat has a
+  contiguous prefix of n lanes, ``tkeep`` = 2^n - 1 with n from 1 to 64.
+  Other patterns are not supported. Such a packet still leaves as one packet
+  ending with ``tlast``, but its bytes and ``tkeep`` are undefined.
+* The first beat taken after a core reset starts a packet, and so does every
+  beat taken after a beat with ``tlast``.
+* The destination index is ``s_axis_tuser[10:0]`` of the first beat.
+* The input may pause between the beats of a packet. No outcome depends on
+  those gaps or on when ``tlast`` arrives.
+
+Output
+------
+
+* Every packet taken leaves exactly once, in arrival order, unless a core
+  reset discards it in flight.
+* A PRIMARY or UNSUPPORTED packet leaves with its bytes unchanged. A REPAIRED
+  packet leaves with the rewrite of *Molokai-SRH specification*, section
+  Rewrite, and is up to 64 bytes, so at most one beat, longer.
+* ``m_axis_tkeep`` follows the input rules for the output length.
+* ``m_axis_tuser[8:0]`` carries the packet's next hop on every beat.
+* ``m_axis_tvalid`` can drop between the beats of one packet, after a gap at
+  the input or a bubble made for a ring access.
+
+Timing
+------
+
+A first beat taken in cycle c0 is offered on ``m_axis`` in cycle c0 + 13
+when nothing stalls (``m_axis_tready`` high, no beat waiting in ``ingress``,
+no bubble). Later beats follow one a cycle, and the extra beat of a grown
+packet takes one more cycle.
+
+``s_axis_tready`` does not depend on ``s_axis_tvalid``. It is high in a cycle
+when ``ingress`` held at most one beat at the end of the previous cycle and
+the core is out of reset. Each cycle in which the pipeline stalls (a full
+skid or a ring bubble) while a beat is taken leaves ``s_axis_tready`` low in
+the next cycle. How many grown packets pass back to back before the first
+stall follows from ``SKID_DEPTH`` and is derived in *Molokai-SRH
+specification*, section Flow control and the skid.
+
+Failure events
+==============
+
+An event is taken at a rising edge at which ``fail_valid`` and ``fail_ready``
+are both high, and every event taken is applied, one a cycle. It sets the
+liveness bit of ``fail_index`` to ``fail_up``.
+
+* ``fail_ready`` is high whenever the core is out of reset, and low in reset
+  and until the vector can be written.
+* An event taken at the edge that ends cycle t is written at the end of cycle
+  t + 2. A liveness read in cycle t + 3 or later sees it, and a read in cycle
+  t + 2 or earlier sees the old value.
+* With nothing stalled, the primary check of a packet whose first beat is
+  taken in cycle c0 is in cycle c0 + 3 and its egress recheck in cycle c0 + 8.
+  An event taken in cycle t therefore decides the primary choice of packets
+  taken in cycle t or later, and the recheck of packets taken in cycle t - 5
+  or later.
+* Stalls only delay these reads. With stalls, a packet taken in cycle t or
+  later still sees the event, and for earlier packets the order is free.
+* Events for one next hop are applied in the order they are taken, so the
+  last one holds.
+* The vector resets to all up. When ``fail_ready`` rises after a core reset,
+  the detection engine must resend the state of every next hop that is down.
+
+Register ring
+=============
+
+Frames
+------
+
+A frame is exactly 10 words of 16 bits. Word 0 has ``ring_in_first`` high, and
+``ring_in_valid`` marks every word. Idle cycles may fall between words and
+between frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - word
+     - contents
+   * - 0
+     - [15:8] hop count, [7:4] opcode, [3:0] status
+   * - 1
+     - address, [15:12] table and [11:0] index
+   * - 2 to 9
+     - data[127:0], word 2 holding data[15:0] and word 9 data[127:112]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - opcode
+     - name
+     - use
+   * - 1
+     - READ
+     - read one table entry
+   * - 2
+     - WRITE
+     - write one table entry with the frame's data
+   * - 3
+     - RESULT
+     - report the last accepted request
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - status
+     - name
+     - meaning
+   * - 0
+     - NEW
+     - as sent by the ring controller
+   * - 1
+     - ACCEPTED
+     - READ or WRITE taken as the outstanding request
+   * - 2
+     - BUSY
+     - READ or WRITE refused, a request is outstanding
+   * - 3
+     - CORE_RESET
+     - READ or WRITE refused, the core is in reset
+   * - 4
+     - PENDING
+     - the last accepted request is still outstanding
+   * - 5
+     - DONE
+     - the last accepted request finished
+   * - 6
+     - FAILED
+     - the last accepted request failed, by its address or a core reset
+   * - 7
+     - NONE
+     - no request accepted since the ring reset
+   * - 8
+     - BAD_OPCODE
+     - the opcode is not 1, 2 or 3
+
+Ring node
+---------
+
+The node passes every word from ``ring_in`` to ``ring_out`` two ``ring_clk``
+cycles later (valid, first and data alike) and changes only the frames it
+claims. While ``ring_out_valid`` is low, ``ring_out_first`` and
+``ring_out_data`` carry no meaning.
+
+* A frame whose status is not 0 passes unchanged.
+* A frame with status 0 and a hop count above 0 passes with its hop count
+  decreased by one.
+* A frame with status 0 and hop count 0 is claimed. Its hop count stays 0, its
+  status is set as below, and it passes on with the rest of the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - claimed opcode
+     - result
+   * - READ, WRITE
+     - CORE_RESET if the node sees the core in reset, else BUSY if a request
+       is outstanding, else ACCEPTED. Words 1 to 9 pass unchanged. An
+       ACCEPTED request (opcode, address from word 1, data from words 2 to 9)
+       is sent to the core once word 9 has arrived.
+   * - RESULT
+     - PENDING, DONE, FAILED or NONE for the last accepted request. Word 1
+       becomes that request's address, and words 2 to 9 its read data for a
+       READ that is DONE. In every other case words 2 to 9 are 0, and with
+       NONE word 1 is 0 too.
+   * - any other
+     - BAD_OPCODE. Words 1 to 9 pass unchanged.
+
+A request is outstanding from the cycle its frame is claimed until it is DONE
+or FAILED. The status and contents of a RESULT frame are fixed by the state at
+the cycle its word 0 is claimed.
+
+Frames must be exactly 10 words long. A word that arrives after word 9 without
+``ring_in_first`` passes unchanged. A frame cut short by a new word 0 is not
+supported, and a ring reset returns the node to idle.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 34 18 22
+
+   * - table
+     - name
+     - index
+     - data
+     - access
+   * - 0
+     - protection
+     - [10:0] destination, [11] = 0
+     - [31:0] entry
+     - read, write
+   * - 1
+     - adjacency
+     - [7:0] key, [11:8] = 0
+     - [63:0] entry
+     - read, write
+   * - 2
+     - repair, shadow epoch
+     - [9:8] slot 0 to 2 (SID 1 to 3), [7:0] list, [11:10] = 0
+     - [127:0] SID
+     - read, write
+   * - 3
+     - control
+     - 0, the active epoch
+     - [0] epoch
+     - read, and write to flip the epoch
+   * - 4
+     - counters
+     - 0 to 6
+     - [31:0] count
+     - read only
+
+Any other access finishes FAILED, which covers tables 5 to 15, an index out of
+range (including repair slot 3 and a nonzero index bit marked 0 above), a
+control index other than 0 and a write to the counters. On a write the data
+bits beyond the entry's width are ignored, and on a read they are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - entry
+     - fields
+   * - protection
+     - [8:0] primary next hop, [16:9] backup-set ID (the repair list number),
+       [17] valid, [31:18] stored and unused
+   * - adjacency
+     - [8:0] egress next hop, [9] valid, [63:10] stored and unused. The key is
+       byte 5 of SID 1 on the wire, ``SID1[87:80]``.
+   * - repair
+     - one SID, with its first byte on the wire in [127:120] and its last in
+       [7:0]. Slot i of list j is SID i+1 of list j. An all-zero SID ends the
+       list.
+   * - control
+     - [0] active epoch. A write sets the active epoch to data[0].
+
+The datapath reads only the active epoch and the ring reaches only the other
+one, the shadow epoch. A write to the control register takes effect at once,
+so packets whose repair read is issued after it use the new epoch, and its
+DONE is reported only after the register is written.
+
+Table contents and the epoch register are undefined at power-up and are never
+cleared by either reset. The control plane must write the epoch register once
+before any repair-table access or traffic, and write every table entry before
+traffic uses it. Until then ``m_axis_tuser`` and the rewritten bytes can be
+unknown in a four-state simulation.
+
+Crossing as seen from the ring
+------------------------------
+
+Only one request is outstanding at a time. While neither domain is reset, a
+RESULT frame whose word 0 arrives 20 ``ring_clk`` cycles or more after the
+request's word 9 reports DONE or FAILED. An earlier RESULT may report
+PENDING. A READ's data comes back in the RESULT frame, never in the READ
+frame.
+
+Counters
+--------
+
+Seven counters of 32 bits wrap at 2^32 and are cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - index
+     - counts
+   * - 0
+     - packets decided (every first beat leaving the decision)
+   * - 1
+     - PRIMARY packets
+   * - 2
+     - REPAIRED packets, including those with the egress next hop down
+   * - 3
+     - UNSUPPORTED packets
+   * - 4
+     - REPAIRED packets whose egress next hop was down at the recheck
+   * - 5
+     - truncated packets (REPAIRED and ending before the insertion point)
+   * - 6
+     - failure events taken at the port
+
+Counter 0 is the sum of counters 1 to 3, and counters 4 and 5 count subsets
+of counter 2. A packet is counted four cycles before its first beat appears
+on ``m_axis`` when nothing stalls, and a truncated packet once its last beat
+has been seen. When no packet is in flight, the counters match the packets
+seen on ``m_axis`` since the last core reset.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - a failure event and a liveness read of the same next hop in one cycle
+     - the read sees the old value (the write lands at the end of the cycle)
+   * - two failure events for one next hop
+     - applied in the order taken, the later one holds
+   * - a ring access and a lookup on the protection or adjacency table
+     - never in the same cycle. The ring access waits for a cycle without a
+       read to that table, and after 32 cycles a bubble makes one. Each packet
+       reads its entry once. After a ring write, a packet whose first beat is
+       taken after the write's DONE is seen on the ring uses the new entry,
+       and one whose first beat left on ``m_axis`` before the write's word 9
+       arrived used the old entry. For packets in between the order is free.
+       A ring read returns the entry as it was in the cycle of its access.
+   * - a ring access to the repair table and a lookup
+     - never meet, the ring reaches only the shadow epoch's macros
+   * - an epoch flip and the packets in flight
+     - a packet reads all its SIDs from one epoch, the one active when its
+       repair read is issued. Packets in flight keep the SIDs they read, and
+       the next ring request reaches the core long after the flip. The same
+       port rule as for a table write tells old from new.
+   * - a counter read and an increment of that counter
+     - the order is free, and every increment is counted once
+   * - a READ or WRITE while the core is in reset
+     - CORE_RESET. In the 4 ``ring_clk`` cycles after ``rst_n`` falls the
+       node may not yet see the reset, and the frame can be ACCEPTED and then
+       finish FAILED. In the 4 ``ring_clk`` cycles after ``rst_n`` rises it can
+       still get CORE_RESET.
+   * - a request outstanding when the core is reset
+     - finishes FAILED. It may already have been performed, at most once. If
+       the node sees the core's acknowledge before it sees the core in reset,
+       the request finishes DONE, and if it sees both in one cycle it finishes
+       FAILED.
+   * - a request outstanding when the ring is reset
+     - abandoned, and RESULT reports NONE until a new request is accepted.
+       The core may still perform it once.
+   * - a second READ or WRITE while one is outstanding
+     - BUSY, and the outstanding request is not affected
+   * - a RESULT while a request is outstanding
+     - PENDING, fixed at the frame's word 0
+
+Resets
+======
+
+No port accepts a transfer while the logic behind it is in reset. Each reset
+acts on its own domain, and the other domain runs on. Both clocks must run
+during either reset. The minimum lengths are derived in
+*Molokai-SRH specification*, section Resets and their lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - reset
+     - minimum low time
+     - clocks
+   * - ``rst_n``
+     - 20 ns
+     - 20 ``clk`` cycles, 4 ``ring_clk`` cycles
+   * - ``ring_rst_n``
+     - 20 ns
+     - 4 ``ring_clk`` cycles
+
+Edges are counted in the reset's own domain. Edge 1 is the first rising edge
+that samples the pin at its new level, one edge later if that sample resolves
+late.
+
+Core reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - port
+     - during
+     - after
+   * - ``s_axis_tready``
+     - low after edge 3, so no beat is taken at edge 4 or later
+     - high after edge 3 of the release, the first beat can be taken at
+       edge 4 and starts a packet
+   * - ``m_axis_tvalid``
+     - low after edge 4, a beat offered before may still be taken at edge 4
+     - low until the first new packet comes through
+   * - ``fail_ready``
+     - low after edge 3
+     - high after edge 3 of the release
+   * - ``ring_out_*``
+     - the ring runs on, frames are claimed as in Register ring, READ and
+       WRITE get CORE_RESET, an outstanding request finishes FAILED
+     - READ and WRITE accepted again once the node sees the core out of
+       reset, within 4 ``ring_clk`` cycles
+   * - state
+     - every packet in flight is discarded, including one partly sent on
+       ``m_axis``
+     - liveness all up, counters 0, tables and epoch kept
+
+The classifier and the traffic manager must abandon their partial packets on
+the same reset, because a packet cut by the reset never gets its ``tlast``.
+
+Ring reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - port
+     - during
+     - after
+   * - ``ring_out_valid``
+     - low after edge 4. Words sampled at edges 1 and 2 still pass.
+     - high again two cycles after the first word taken
+   * - ``ring_in_*``
+     - words sampled at edge 3 or later are dropped
+     - words are taken from edge 4 of the release. Words of a frame whose
+       word 0 was dropped pass unchanged.
+   * - packet and failure-event ports
+     - unaffected
+     - unaffected
+   * - state
+     - the outstanding request is abandoned
+     - node idle, no outstanding request, RESULT reports NONE. The node waits
+       for the core's acknowledge to be low before its first request.
+
+Both resets together
+--------------------
+
+Each domain behaves as if reset alone. When both have ended there is no
+request, the ring side waits for the acknowledge to be low and the core
+waits for the request to be low, so the first request after both resets
+starts a clean handshake.

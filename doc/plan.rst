@@ -1,0 +1,873 @@
+==========================
+Molokai-SRH specification
+==========================
+
+Design
+======
+
+Molokai-SRH imposes SRv6 TI-LFA repair lists on the packets of one 400 Gb/s
+host port of the DPU. It is one flat ASAP7 block, ``molokai``, clocked at
+1.0 GHz, with 15 SRAM macros and about 50,000 placed cells (estimate). Packets
+enter on the west edge and leave on the east edge on 512-bit AXI4-Stream buses,
+one beat a cycle and in their arrival order.
+
+For every packet we parse the first beat and read the protection entry of the
+destination index that the upstream FIB puts in the input sideband. The entry
+names a primary next hop and a backup set. While the primary is up in the
+liveness vector, the packet leaves unchanged toward it. When the primary is
+down, we read the backup set's repair list (up to three SIDs) from the active
+epoch of the repair table, look up SID 1 in the adjacency table to find the
+egress next hop, check that next hop's liveness again, and insert the SIDs
+into the packet's segment routing header (SRH), or add a new SRH. The egress
+next hop leaves in the output sideband on every beat of the packet.
+
+Two side interfaces keep the tables current:
+
+* a failure-event port from the detection engine writes the 512-bit liveness
+  vector, one event a cycle
+* a 16-bit daisy-chained register ring on its own 200 MHz clock reads and
+  writes the tables, flips the repair epoch and reads the counters.
+
+What each port does, the register ring's frames and the address map are
+given in *Molokai-SRH ports and registers*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - ``ingress``
+     - registers ``s_axis`` in a 2-entry skid, so that ``s_axis_tready`` comes
+       from a flop
+   * - ``header_parser``
+     - classifies the first beat and finds the insertion offset
+       (combinational, stage 1)
+   * - ``protection_table``
+     - 8 x ``fakeram7_256x32``, bank = destination [10:8], row = [7:0]
+   * - ``liveness_vector``
+     - 512 flops, one write a cycle from the failure-event port, read ports
+       for the primary check and the egress recheck
+   * - ``repair_table``
+     - 2 epochs x 3 ``fakeram_256x128`` and the epoch register
+   * - ``adjacency_table``
+     - 1 x ``fakeram_256x64``, keyed by byte 5 of SID 1
+   * - ``lookup_pipeline``
+     - sequences the three reads and the two liveness checks, carries the
+       decision to stage 9
+   * - ``beat_pipeline``
+     - carries beats to stage 9 in lockstep with the lookups
+   * - ``rewrite_control``
+     - per packet insertion offset, growth, new field values and lane selects
+   * - ``byte_realigner``
+     - the 64-lane byte selector over the current beat, the previous beat and
+       the inserted block
+   * - ``egress_buffer``
+     - the ``SKID_DEPTH`` output skid and the replicated advance enable
+   * - ``table_access``
+     - core side of the ring crossing, table accesses in free cycles, epoch
+       flip, counter reads
+   * - ``counters``
+     - seven 32-bit counters
+   * - ``ring_node``
+     - ring side, frame pass-through and decode, one request outstanding
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_256x32``, ``sram_256x64``, ``sram_256x128``, ``clock_gate``,
+``sync_cell`` and ``reset_sync``. The top holds the two reset synchronizers,
+the reset tree registers and the ``core_in_reset`` flop, and wires the units.
+
+Ports summary
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 44 10 20
+
+   * - interface
+     - edge
+     - ports
+     - clock
+     - delay budget
+   * - packet in
+     - west
+     - ``s_axis_tdata[511:0]``, ``s_axis_tkeep[63:0]``, ``s_axis_tlast``,
+       ``s_axis_tuser[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``
+     - clk
+     - 400 ps
+   * - packet out
+     - east
+     - ``m_axis_tdata[511:0]``, ``m_axis_tkeep[63:0]``, ``m_axis_tlast``,
+       ``m_axis_tuser[31:0]``, ``m_axis_tvalid``, ``m_axis_tready``
+     - clk
+     - 450 ps
+   * - failure events
+     - north
+     - ``fail_valid``, ``fail_index[8:0]``, ``fail_up``, ``fail_ready``
+     - clk
+     - 550 ps
+   * - register ring
+     - south
+     - ``ring_in_valid``, ``ring_in_first``, ``ring_in_data[15:0]``,
+       ``ring_out_valid``, ``ring_out_first``, ``ring_out_data[15:0]``
+     - ring_clk
+     - 2.0 ns
+   * - scan
+     - south
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - both
+     - 2.0 ns in shift
+   * - clocks and resets
+     - north centre, south
+     - ``clk`` and ``rst_n`` at the north centre, ``ring_clk`` and
+       ``ring_rst_n`` in the ring corner
+     -
+     -
+
+The budget is the largest external delay at the interface's inputs and
+outputs in the functional mode, with a minimum of zero. In scan shift every
+port has 2.0 ns. The classifier
+abuts the west edge and the egress traffic manager the east edge, while the
+detection engine sits across the die, which is why the failure-event budget
+is the largest of the core ports.
+
+Pipeline
+========
+
+One advance enable moves every stage from 1 to 12 at once. Bubbles advance
+like beats. The table counts cycles for the first beat of a packet accepted at
+``s_axis`` in cycle 0 with nothing stalled. Later beats follow one a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - 0
+     - beat accepted at ``s_axis`` and registered in ``ingress``
+   * - 1
+     - parse the beat held at the head of ``ingress``, protection read issued
+       with the destination index held there
+   * - 2
+     - protection entry taken from the macro, bank select
+   * - 3
+     - primary liveness read and primary or backup choice, in one cycle
+   * - 4
+     - repair read issued on the active epoch (the epoch is sampled here)
+   * - 5
+     - SIDs taken from the macros, epoch select, SID count
+   * - 6
+     - adjacency read issued with the key from SID 1
+   * - 7
+     - adjacency entry taken from the macro
+   * - 8
+     - egress liveness recheck, final decision
+   * - 9
+     - rewrite controls for the packet, counter pulses
+   * - 10, 11
+     - byte selection and merge with the previous beat
+   * - 12
+     - beat written to the skid
+   * - 13
+     - beat on ``m_axis``, from the skid's head entry beside the pins
+
+The protection read uses the destination index from the ingress register, not
+from the port, which already carries the next beat. The repair read is issued
+only when the primary is down, the entry is valid and the packet class is
+supported. The adjacency read is issued only when the list is not empty as
+well.
+
+SRAM reads and capture
+----------------------
+
+A macro's read data (``rd_out``) is valid only in the cycle after the read,
+the data cycle. The kit's model drives unknowns in every other cycle. We keep
+packets and their entries together with the following rule, which holds for
+the protection, repair and adjacency reads alike:
+
+* a datapath read is issued only in a cycle in which its stage advances
+* a registered read-issued bit marks the data cycle
+* the next stage's register loads on advance, taking ``rd_out`` directly in
+  the data cycle and otherwise a hold register that captured ``rd_out`` in
+  the data cycle
+* ring reads capture into a register of their own.
+
+A stall in the data cycle therefore parks the entry in the hold register, and
+a stall one cycle later leaves it in the packet's own stage register, so no
+stall loses an entry or hands it to the next packet.
+
+The project simulates every macro with its own model, in RTL and netlist runs
+alike. It overwrites on a write, reads unknown when the macro is not enabled,
+and has the pins of the macro's abstract. The kit's model ORs each write into
+the old word, which would leave a table unable to clear a bit or shorten a
+list. Table contents and the epoch register are undefined at power-up and are
+never cleared by a reset, so the control plane writes every entry and the
+epoch before traffic uses them.
+
+Packet outcomes
+===============
+
+Byte and lane numbering, the tkeep rules and the sideband bits are those of
+*Molokai-SRH ports and registers*, section Packet streams. Multi-byte header
+fields are in network order. In this section ``L`` is the packet length in
+bytes, taken from ``tlast`` and ``tkeep``, and ``L1`` is the number of valid
+bytes in the first beat (64 unless the first beat is also the last).
+
+Parsing
+-------
+
+Only the first beat is parsed, in stage 1. The steps are applied in order, and
+any step that fails makes the packet class UNSUPPORTED.
+
+#. The ethertype is at bytes 12 and 13. If it is 0x8100 there is one 802.1Q
+   tag, the inner ethertype is at bytes 16 and 17 and the IPv6 header starts
+   at ``o = 18``. Otherwise ``o = 14``. An outer ethertype of 0x88A8, or an
+   inner one of 0x8100 or 0x88A8, is unsupported.
+#. The L3 ethertype must be 0x86DD and the high nibble of byte ``o`` must
+   be 6.
+#. The IPv6 fields are the payload length ``PL`` (bytes o+4 and o+5), the
+   next header ``NH`` (byte o+6) and the destination ``DA`` (bytes o+24 to
+   o+39). The IPv6 packet ends at ``E = o + 40 + PL`` as its header states.
+#. If ``NH`` is 43, an SRH starts at ``s = o + 40`` with next header at s,
+   Hdr Ext Len ``HEL`` at s+1, routing type ``RT`` at s+2, Segments Left
+   ``SL`` at s+3, Last Entry ``LE`` at s+4, flags at s+5, tag at s+6 and s+7,
+   and Segment List[i] at s+8+16i. It must have ``RT`` = 4, ``LE`` at most 6
+   and ``HEL`` at least 2(LE+1). Then:
+
+   * ``SL`` at most ``LE`` gives class SRH, with insertion offset
+     ``I = s + 8 + 16(SL+1)``
+   * ``SL = LE + 1`` gives class REDUCED (the active segment is only in the
+     destination), with ``I = s + 8 + 16(LE+1)``, the end of the segment
+     list
+   * ``SL`` above ``LE + 1`` is unsupported.
+
+#. If ``NH`` is an upper-layer header, the class is NEW and ``I = o + 40``.
+   ``NH`` counts as upper-layer unless it is 0, 43, 44, 50, 51, 59, 60, 135,
+   139, 140, 253 or 254. These extension headers, and no next header (59),
+   make the packet unsupported, apart from 43 above. A new SRH therefore never
+   lands ahead of a Hop-by-Hop or other extension header.
+#. The last checks use first-beat fields only, never the timing of later
+   beats. Each makes the packet unsupported:
+
+   * the headers do not lie inside the first beat's valid bytes, which means
+     ``L1 < o + 40`` without an SRH, or ``L1 < s + 5`` with one
+   * the insertion point lies beyond the IPv6 packet (``I > E``)
+   * there is no room to grow, which means ``PL > 65535 - 64``, or, for SRH
+     and REDUCED, ``HEL > 255 - 8``.
+
+The parse result is the class (UNSUPPORTED 0, SRH 1, REDUCED 2, NEW 3), the
+tag flag, ``SL`` and ``LE`` (3 bits each) and ``I`` (8 bits). The largest
+offset is 58 + 8 + 16 x 7 = 178, so an insertion lands in beat 0, 1 or 2.
+
+Every SRH field that the rewrite reads ends with Last Entry at ``s + 4``, so
+the check stops there. With a tag, ``s`` is 58 and Last Entry is byte 62 of the
+first beat. The SRH's flags and tag may then lie in the second beat, which the
+rewrite passes on unchanged.
+
+Decision
+--------
+
+The protection entry ``P`` holds the primary next hop in [8:0], the
+backup-set ID in [16:9] and a valid bit in [17]. The backup-set ID is the
+repair list number. The liveness vector has one bit for each of the 512 next
+hops, 1 meaning up. The decision takes the first rule that applies:
+
+#. ``P.valid`` is 0. The outcome is UNSUPPORTED with next hop ``P[8:0]``.
+#. The primary is up (read in stage 3). The outcome is PRIMARY with next hop
+   ``P.primary``, and the packet is unchanged whatever its class.
+#. The parse class is UNSUPPORTED. The outcome is UNSUPPORTED with next hop
+   ``P.primary``.
+#. The list is empty (``k`` = 0). The outcome is UNSUPPORTED with next hop
+   ``P.primary``.
+#. The adjacency entry ``A`` is invalid. The outcome is UNSUPPORTED with next
+   hop ``P.primary``.
+#. Otherwise the outcome is REPAIRED with next hop ``A[8:0]``, and the packet
+   is rewritten. If the egress next hop is down at the recheck (stage 8), the
+   packet still leaves on the repair path and is counted as egress-down.
+
+The repair table holds SID i+1 of list j at address j of macro i (i = 0, 1,
+2) of each epoch. The list length is ``k`` = 0 when SID 1 is zero, 1 when
+SID 2 is zero, 2 when SID 3 is zero, and 3 otherwise. The adjacency key is
+byte 5 of SID 1 on the wire (``SID1[87:80]``). The adjacency entry holds the
+egress next hop in [8:0] and a valid bit in [9].
+
+Rewrite
+-------
+
+Only REPAIRED packets are rewritten. PRIMARY and UNSUPPORTED packets leave
+with every byte unchanged. ``S1`` to ``Sk`` are the SIDs of the list and
+``DA`` is the original destination.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - class
+     - inserted block ``N``, in wire order
+     - growth ``G``
+     - field changes
+   * - SRH
+     - ``Sk, ..., S1``
+     - 16k
+     - SL+k, LE+k, HEL+2k, PL+16k, destination = S1
+   * - REDUCED
+     - ``DA, Sk, ..., S1``
+     - 16(k+1)
+     - SL+k, LE+k+1, HEL+2(k+1), PL+G, destination = S1
+   * - NEW
+     - 8-byte SRH header ``NH, 2k, 4, k, k-1, 0, 0, 0``, then ``DA, Sk, ...,
+       S2`` (only ``DA`` when k = 1)
+     - 8+16k
+     - IPv6 next header = 43, PL+G, destination = S1
+
+In the SRH class the SIDs become Segment List[SL+1] to [SL+k] above the
+active segment, and ``S1`` is active. In the REDUCED class the old
+destination becomes Segment List[LE+1], so the original active segment is
+still visited after the repair list. The NEW header is itself a reduced SRH
+(Segments Left k, Last Entry k-1) whose list ends with the original
+destination.
+
+The output is built from the input ``P``, the input with the field changes
+``P'`` and the block ``N``. For output byte ``q``:
+
+* ``q < I`` gives ``P'[q]``
+* ``I <= q < I + G`` gives ``N[q - I]``
+* ``q >= I + G`` gives ``P[q - G]``.
+
+The output is ``L + G`` bytes long. Every changed field lies before ``I``, in
+the first beat. ``G`` is at most 64, so a packet grows by at most one beat,
+and the rewrite writes that extra beat to the skid in the same cycle as its
+neighbour.
+
+The byte selector in stages 10 and 11 draws each output lane from the current
+input beat, the whole previous input beat and the inserted block. ``DA`` is
+part of the inserted block and does not come from the previous beat, because
+in a long REDUCED list the insertion lies two beats after the destination
+(with ``LE`` 4, ``SL`` 5 and no tag, ``I`` = 142 in beat 2).
+
+Truncated packets
+-----------------
+
+A REPAIRED packet of class SRH or REDUCED that ends before its insertion point
+(``L < I``) still gets its field changes, but nothing is inserted and its
+length stays ``L``. It is counted as truncated. ``L >= I`` inserts normally,
+and ``L = I`` appends ``N`` at the end. A NEW packet cannot be truncated,
+because ``I = o + 40`` lies inside its first beat. The outcome never depends
+on ``tlast`` or on gaps between beats, so the first beat can leave before the
+packet ends.
+
+Unsupported packets
+-------------------
+
+An UNSUPPORTED packet leaves unchanged on the primary, or on ``P[8:0]`` when
+the entry is invalid, and is counted. The causes are an invalid protection
+entry, any failed parsing step (other L2 or L3 formats, two tags, an
+extension header other than the SRH, ``RT`` other than 4, ``LE`` above 6,
+``HEL`` too small, ``SL`` above ``LE + 1``, headers outside the first beat,
+an insertion point beyond ``E``, no room to grow), an empty list and an
+invalid adjacency entry. A packet whose primary is up is PRIMARY even if it
+would be unsupported.
+
+Flow control and the skid
+=========================
+
+The advance enable is a register, replicated (``ADVANCE_COPIES`` copies of
+identical logic) so that no net drives thousands of clock-gate enables and
+read-issue terms. ``egress_buffer`` computes it from the skid's occupancy
+after this cycle's writes, not counting this cycle's read::
+
+    advance_next = (occupancy + writes) <= SKID_DEPTH - 2
+
+``m_axis_tready`` therefore never reaches the pipeline in the same cycle. The
+skid has ``SKID_DEPTH`` entries (4 to 12, 8 in the RTL), and its head entry
+is the ``m_axis`` output flop. It takes up to two writes a cycle (the second
+only for the extra beat of a grown packet) and gives one read a cycle when
+``m_axis_tready`` is high.
+
+``ingress`` holds a 2-entry skid whose head beat is the stage-1 beat. It
+hands the head beat on when advance is high, unless ``insert_bubble`` is high,
+in which case stage 1 gets an empty slot. ``s_axis_tready`` is a flop that is
+high when the skid holds at most one beat after the cycle's transfers.
+
+Why two entries of headroom
+---------------------------
+
+Advance reacts one cycle late, and in that cycle a grown packet can write two
+beats. If advance is high in cycle t+1, the occupancy plus writes of cycle t
+were at most ``SKID_DEPTH - 2``, and cycle t+1 adds at most two entries, so
+the skid never overflows whatever ``m_axis_tready`` does. Less than two
+entries could overflow, and more would only leave entries unused.
+
+Why every depth from 4 to 12 keeps the output busy
+--------------------------------------------------
+
+Advance stops only when occupancy plus writes reached ``SKID_DEPTH - 1`` or
+more, so the occupancy at the start of the stalled cycle is at least
+``SKID_DEPTH - 2``. With ``m_axis_tready`` high, advance resumes as soon as
+the occupancy is ``SKID_DEPTH - 2``, and the lowest occupancy before new
+beats arrive is ``SKID_DEPTH - 3``. That is at least one entry from a depth of
+4, so ``m_axis_tvalid`` stays high through every stall caused by growth. A
+depth of 3 would idle the output for one cycle in every stall. The upper
+bound of 12 is set by area. ``SKID_DEPTH`` is chosen within 4 to 12 after the
+first synthesis to bring the placed cells nearest 50,000.
+
+Growing packets back to back
+----------------------------
+
+In a steady stream with ``m_axis_tready`` high, the skid holds one entry and
+takes one write a cycle, so occupancy plus writes is 2. Each grown packet adds
+one entry that the output never drains while the input runs at a beat a
+cycle. The n-th grown packet raises occupancy plus writes to 2 + n, and
+advance stops after the cycle in which that exceeds ``SKID_DEPTH - 2``. So
+``SKID_DEPTH - 3`` grown packets pass back to back (5 at the depth of 8),
+and every further grown packet costs one stalled cycle. Each stalled cycle
+leaves a second beat in ``ingress``, and ``s_axis_tready`` is low in the
+following cycle. From an empty skid the first grown packet is written without
+a read, so at a depth of 4 two grown packets pass before the first stall.
+These counts assume no other stall and no bubble.
+
+When ``m_axis_tready`` is low, the skid fills until occupancy plus writes
+exceed ``SKID_DEPTH - 2``, advance stops and the pipeline holds its beats. In
+every case ``s_axis_tready`` falls in the cycle after a stalled cycle in which
+``ingress`` accepted a beat.
+
+Cycle budget
+============
+
+The limit from first beat in to first beat out, without contention, is 16
+cycles. The pipeline needs 13:
+
+* one cycle to register the beat in ``ingress``
+* three reads that each need an issue cycle and a data cycle, with the
+  protection read issued in the parse cycle (stages 1 to 7)
+* the primary check and choice in one cycle (stage 3), and the egress
+  recheck in one (stage 8)
+* one cycle of rewrite controls, two of byte selection and merge, and one to
+  write the skid (stages 9 to 12)
+* the ``m_axis`` output flop (stage 13).
+
+At most two transport registers may be added where the floorplan needs them,
+for at most 15 cycles against the limit of 16. None is planned. Such a
+register adds a stage to both the lookup and the beat pipeline. The figure is
+measured as ``latency_cycles`` by ``test=workload``.
+
+The three dependent reads are each given a whole data cycle. The macro's
+clock-to-output time is 218 ps and its input setup and hold times are 50 ps,
+all from the kit's typical view only. A data cycle then leaves about 750 ps
+(1000 ps less 30 ps of uncertainty and 218 ps in the macro) for the wire, the
+bank or epoch select and the capturing flop's setup. These SRAM figures are
+estimates.
+
+Throughput
+==========
+
+A 512-bit bus at 1.0 GHz carries 512 Gb/s. The port needs 400 Gb/s, which
+takes 781 MHz on this bus, so the clock leaves 28% for the cycles that carry
+no new input:
+
+* a packet's last beat carries on average half a beat of idle lanes
+* a repaired packet that crosses a beat boundary costs one output cycle
+  (a four-beat packet under repair can take five)
+* a bubble for a ring access costs one cycle, and only when a ring request
+  has found no free table cycle for 32 cycles.
+
+For the workload of ``test=workload`` (lengths uniform over 64 to 1518 bytes,
+a quarter of the packets repaired, lists of 1, 2 and 3 SIDs equally, half with
+an SRH), a packet takes 12.86 input beats on average and carries 791 bytes. A
+repaired packet grows by 36 bytes on average and crosses a beat boundary with
+a probability of 0.56, so growth adds 0.14 cycles a packet. With the input
+and output always ready this gives an ingress rate of about 487 Gb/s, and
+about 472 Gb/s if a bubble fell every 32 cycles. This is a first estimate from
+the workload's distributions. The measured figure is ``ingress_gbps`` from
+``test=workload``.
+
+The headroom is sized for that mix, not for every stream. At the full line
+rate of 400 Gb/s (with 20 bytes of preamble and gap a packet), packets of 65
+to 129 bytes need more than one beat a cycle even without growth, and a
+stream of short packets that all grow needs up to two. The block then holds
+``s_axis_tready`` low and the classifier absorbs the excess.
+
+Register ring and crossing
+==========================
+
+``ring_node`` runs on ``ring_clk``. It passes every ring word at a fixed
+latency of two ``ring_clk`` cycles and changes only the frames addressed to
+it by a hop count of zero, so the block needs no strap pins. It sends at most
+one request at a time to ``table_access`` in the core by a four-phase
+handshake:
+
+* the ring side raises ``req`` with the opcode, address and data held
+  stable, and the core captures them once, at the synchronized rising edge
+  of ``req``
+* the core raises ``ack`` with the reply held stable when the access is done,
+  and lowers it when it sees ``req`` low
+* ``req``, ``ack`` and ``core_in_reset`` each cross through a two-stage
+  ``sync_cell`` in the receiving domain
+* the payload and reply registers have no reset, so a reset on one side
+  never changes data that the other side may still be sampling.
+
+The core accepts only a rising edge of ``req`` seen after its own reset, so
+after a core reset it must first see ``req`` low. The ring side raises
+``req`` only while the synchronized ``ack`` is low, and after a ring reset it
+waits for ``ack`` low before its first request.
+
+The repair table is reached over the ring only in the shadow epoch, whose
+macros the datapath never reads, so those accesses never wait. The protection
+and adjacency tables serve both sides. A ring access to them takes a cycle in
+which no datapath read of that table is issued, and when a request has waited
+32 core cycles ``table_access`` raises ``insert_bubble`` for one cycle (again
+every further 32 cycles). The bubble leaves the protection table free in the
+same cycle and reaches the adjacency read stage five advancing cycles later. No
+read is issued in a cycle in which advance is low, so such a cycle is free as
+well.
+
+The longest core access is therefore 44 core cycles from the rising edge of
+``req``:
+
+* up to 3 cycles in the ``req`` synchronizer
+* up to 38 cycles waiting for a free cycle (32, then at most 5 until the
+  bubble reaches stage 6, and the access cycle)
+* 3 cycles to take the data, load the reply and raise ``ack``.
+
+Seen from the ring, a request is raised at most three ``ring_clk`` cycles
+after its last word arrives, and its acknowledge takes up to three
+``ring_clk`` cycles to be seen, so a request ends about 16 ``ring_clk``
+cycles after its last word. We give the ring a limit of 20 cycles, which
+leaves four cycles of margin.
+
+Resets and their lengths
+========================
+
+Each reset pin is asynchronous and active low. It is synchronized in its own
+domain by ``reset_sync`` (two flops, synchronous assert and release) and
+spread by a replicated register tree, one level of registers in the top with
+one copy per unit or section. The tree is timed like data. Control flops reset
+synchronously, because the kit's scan flops have no asynchronous reset, and
+data registers do not reset. Both clocks run during either reset, and each
+domain runs on while the other is in reset.
+
+The core logic sees ``rst_n`` through three registers (two synchronizer flops
+and the tree). Counting the first ``clk`` edge that samples the pin low as edge
+1, the logic is reset at edge 4. The ready flops of ``s_axis`` and the
+failure-event port take the synchronizer output, one register ahead of the
+tree, so they are low in every cycle in which the logic behind them is in reset
+and rise in the cycle in which it leaves reset. The ring side works the same
+way on ``ring_clk``. The edge counts at the ports are given in *Molokai-SRH
+ports and registers*, section Resets.
+
+Core reset length
+-----------------
+
+Every control flop in the core clears in one cycle of reset, because flops
+that move with the pipeline see the reset through their clock gate's enable
+or sit on the free clock. The 13 stages clear in parallel and need no more.
+The read-issued bits clear with them, so data left in hold registers is never
+used.
+
+The length is set by the crossing. If a request is outstanding when the core
+is reset, only the ring side can end it (as FAILED, lowering ``req``), and it
+does so when it sees ``core_in_reset``. If it never saw it, the core would
+wait for ``req`` low and the ring side for ``ack`` high, for ever.
+``core_in_reset`` is high for as long as ``rst_n`` is low, within one ``clk``
+cycle. The ring-side synchronizer samples it every 5 ns, so it is sure to be
+sampled cleanly at least once only if it lasts two ``ring_clk`` periods, which
+gives 11 ns with the rounding. We set the minimum at four ``ring_clk``
+periods, 20 ns (20 ``clk`` cycles), so that at least three ring edges sample
+it and the ring side sees it in two successive cycles even if one sample
+resolves late. The ring side may lower ``req`` after the core has left reset.
+The rule that the core must first see ``req`` low covers that, so the
+handshake adds nothing to the length.
+
+Ring reset length
+-----------------
+
+The ring node's pass-through registers and its request state clear in one
+cycle. While the ring side is in reset ``req`` is low, and a request the core
+has already captured may still be performed once. That abandoned request must
+not answer the first request after the reset. The first request cannot be
+raised before a whole frame of 10 words has arrived after the reset, one word
+a ``ring_clk`` cycle. With a ring reset of at least four ``ring_clk`` cycles
+(at least three of them seen by the node after ``req`` falls), the first new
+``req`` rises no earlier than 15 ns + 50 ns = 65 ns after the old one fell.
+The abandoned request rose before that fall, its access ends within 44 ns and
+its acknowledge is visible to the ring side within a further 15 ns, 59 ns in
+all. Any acknowledge of the abandoned request has therefore come and gone, or
+is still seen high and waited out, before the first new ``req``, with 6 ns to
+spare. The reset also holds ``req`` low for at least 15 core cycles, so the
+core sees it fall and takes the next rising edge as a new request. We set the
+minimum at four ``ring_clk`` cycles, 20 ns.
+
+Clocking and scan
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - clock
+     - period
+     - notes
+   * - ``clk``
+     - 1.000 ns
+     - core, setup uncertainty 30 ps, hold 8 ps
+   * - ``ring_clk``
+     - 5.000 ns
+     - ring, asynchronous to ``clk``, setup uncertainty 150 ps, hold 8 ps
+   * - both in ``shift``
+     - 10 ns
+     - scan shift at 100 MHz with ``scan_en`` = 1
+
+The timing corners are SS at 0.63 V and 100 C with OCV for setup and hold,
+and FF for hold. ``clk`` and ``ring_clk`` are asynchronous groups. The
+crossing's payload and reply buses are held stable while ``req`` or ``ack`` is
+high, so they are not timed between the clocks, and only the synchronizers'
+first stages are launched from the other domain.
+
+The ``clk`` tree has an insertion delay of at most 350 ps and a skew of at
+most 80 ps at the slow corner. Both neighbours build their trees to the same
+insertion, so the port registers on either side of the west and east edges
+line up. The SRAM clock pins hang on the same register tree as the flops. The
+insertion cap leaves no room to skew clocks toward far macros, so every data
+cycle closes with balanced clocks. ``clk`` enters at the north centre.
+``ring_clk`` drives only the flops of the ring corner, so its tree is small.
+
+Input and output budgets count from the mean clock arrival, so a minimum
+external delay of zero costs only local skew and the flop's hold time, and
+the port flops get a little hold padding, not the whole tree.
+
+Clock gates (``clock_gate``, an ICG cell with its latch open while the clock
+is low) sit on each skid entry, each pipeline section and each capture
+register group. Their enable is a copy of advance, or advance ORed with the
+reset for groups that hold control flops, because a flop that resets must see
+the reset while advance is low. Every gate's test enable is ``scan_en``.
+
+The block has full scan in 16 chains. Every flop is swapped to a scan flop
+after the floorplan, and the chains are stitched by location after the first
+global placement. Chains never mix clocks. The ``ring_clk`` flops form chain
+15 and the ``clk`` flops chains 0 to 14, about 1,250 flops each. No chain ends
+on a synchronizer's first stage. The scan outputs are tied low in the RTL
+until the chains are stitched.
+
+Flops and the tree use LVT cells, SLVT cells are at most 28% of all cells, and
+RVT is free. Signals route on M1 to M7.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core follows from 54% starting utilization (cells plus macros) at an
+aspect of 1.25:1, wide to tall. The pipeline implies about 19,000 scan flops
+(7,000 um2) and about 31,000 other cells. With hold padding at the ports and
+at the SRAM inputs we start from about 10,000 um2 of cells. The 15 macros
+take 11,938 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 22 34
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram7_256x32``
+     - 8
+     - 8.36 x 42
+     - 2,809
+   * - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42
+     - 702
+   * - ``fakeram_256x128``
+     - 6
+     - 16.72 x 84
+     - 8,427
+
+So the core is (10,000 + 11,938) / 0.54 = 40,626 um2, and at 1.25:1 it is
+about 225.45 um wide by 180.36 um tall (4,175 sites by 668 rows). The cell
+area is a first estimate. The outline is recomputed from the first synthesis
+and frozen at RTL freeze.
+
+South macro strip
+-----------------
+
+Every macro has its pins on M4 along one long edge (the west edge in R0), so
+macros are placed in R0 or MY only. A facing pair puts the MY macro on the
+left and the R0 macro on the right, so both pin edges face one channel, where
+the capture flops, the selects and the SRAM input hold buffers sit. The strip
+is the macros' 84 um plus a 2 um halo toward the band, rounded up to 319 rows
+(86.13 um). From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - slot
+     - contents
+     - width (um)
+   * - ring corner
+     - ring and scan pins, ``ring_node``, ``table_access``, the ring reset
+       synchronizer
+     - 20.0
+   * - halo
+     -
+     - 2.0
+   * - protection block
+     - two rows of two facing pairs of 256x32 macros (banks 0 to 3 in the
+       lower row, 4 to 7 in the upper), 5 um channels, bank selects
+     - 43.4
+   * - halo
+     -
+     - 2.0
+   * - adjacency slot
+     - the 256x64 macro in the upper half, MY with its pins facing a 10 um
+       channel on its east side that holds its capture register and the
+       recheck result register, and the late change's free area and spare
+       cells in that channel and below the macro
+     - 26.7
+   * - halo
+     -
+     - 2.0
+   * - repair block
+     - three facing pairs of 256x128 macros, SID 1 westmost, epoch 0 mirrored
+       on the left of each channel and epoch 1 unmirrored on the right, 6 um
+       channels holding the epoch select and hold registers
+     - 118.3
+   * - east margin
+     - cells of the egress column
+     - 11.0
+
+The slots add up to 225.45 um. The channel and corner widths are a first cut,
+rechecked with the outline after the first synthesis. SID 1's pair sits next to
+the adjacency slot because the adjacency key comes from SID 1. The pairs of the
+repair block and of the protection rows stand back to back on their edges
+without pins. The SRAM inputs need hold delay at the fast corner (50 ps in a
+single typical view), so the channels leave room for a few buffers on every
+input.
+
+Packet band
+-----------
+
+The band fills the 349 rows (94.23 um) above the strip:
+
+* the ingress column, the parser and the start of the beat pipeline in the
+  west, behind the west pins
+* the liveness vector on the band's south edge, above the protection block and
+  the adjacency slot, so the primary check and the recheck are short hops
+  from the protection channels and the adjacency channel
+* the rewrite (``rewrite_control`` and ``byte_realigner``) above the repair
+  block, where the 64-lane byte selector is expected to be the most
+  congested region
+* the skid and the egress column in the east, behind the east pins.
+
+Failure events are registered at the north edge and reach the vector through
+one transport register, which is why an event is written two cycles after it
+is accepted.
+
+Pins
+----
+
+The packet ports put about 610 pins on each side edge (611 west, 611 east).
+West and east data pins are placed in the same bit order and at the same
+heights, so each bit runs straight across the block. Spread over the whole
+core height of 180.36 um they would be 0.295 um apart. We keep them in front
+of the band, 94.23 um, which gives 0.154 um a pin, and alternate them on M4
+and M6. Each layer then holds a pin every 0.31 um, more than six M4 tracks
+(0.048 um) or four M6 tracks (0.064 um), which leaves room for the pins'
+access.
+
+The failure-event pins sit on the north edge above the liveness vector, with
+``clk`` and ``rst_n`` at the north centre. The ring pins, ``ring_clk`` and
+``ring_rst_n`` sit on the south edge at the ring corner. The scan pins are
+spread along the south edge, each near the region of its chain, and reach the
+band over the macros on M5 and M7.
+
+Power
+=====
+
+The rails are on M1 and M2, and a mesh on M8 and M9 covers the whole core,
+macros included, with via stacks to the rails and to the macros' M4 supply
+pins. The M9 straps are the block's supply pins. Signals use M1 to M7 only.
+
+The static drop is limited to 2% of 0.63 V, 12.6 mV on each rail. The block is
+flat, so the whole budget is this level's own. The macro powers are
+estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 20 20
+
+   * - macro
+     - count
+     - power each
+     - total
+     - current at 0.63 V
+   * - ``fakeram_256x128``
+     - 6
+     - 3 mW
+     - 18.0 mW
+     - 28.6 mA
+   * - ``fakeram_256x64``
+     - 1
+     - 2 mW
+     - 2.0 mW
+     - 3.2 mA
+   * - ``fakeram7_256x32``
+     - 8
+     - 1.2 mW
+     - 9.6 mW
+     - 15.2 mA
+   * - all macros
+     - 15
+     -
+     - 29.6 mW
+     - 47.0 mA
+
+The repair block draws the most current, 28.6 mA, and the 256x32 macros the
+most per area (5.4 uA/um2 against 3.4 uA/um2 for the 256x128 macros). We share
+each rail's 12.6 mV equally between the mesh with its via stacks and the M1 and
+M2 rails. The rails' 6.3 mV sets the largest spacing of the via stacks over the
+densest cells, and the mesh's 6.3 mV sets the strap width and pitch. The
+logic's power comes from the first synthesis with the activity of
+``test=workload``. Until then the strap pitch is a first estimate, and the drop
+is measured at sign-off.
+
+Late change
+===========
+
+When the relooked-up next hop is also down, the late change marks the packet
+for punt (``m_axis_tuser[9]``, reason in [12:10]) instead of forwarding it on
+the repair path. The frozen design registers the recheck result beside the
+adjacency macro and leaves free area and spare cells there. The change is an
+RTL patch and a script on the routed frozen database. Outline, pins and macro
+placements stay.
+
+Figures and their runs
+======================
+
+No run has been made yet. Every figure above is derived here and is a first
+estimate until the run named below replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure
+     - run that gives it
+   * - first-beat latency of 13 cycles
+     - ``test=workload`` (``latency_cycles``)
+   * - ingress rate of about 487 Gb/s
+     - ``test=workload`` (``ingress_gbps``)
+   * - grown packets before the first stall, no idle output at the chosen depth
+     - ``test=backpressure``
+   * - cell area, ``SKID_DEPTH``, outline
+     - first synthesis
+   * - SRAM data-cycle margin, input hold buffers
+     - fast-corner hold of the first full pass (SRAM figures stay estimates)
+   * - logic power and IR drop
+     - first synthesis with the workload's activity, then sign-off

@@ -1,0 +1,18 @@
+// Simulation model of the kit's integrated clock gate, for runs outside sign-off.
+module ICGx2_ASAP7_75t_L (
+    output GCLK,
+    input  ENA,
+    input  SE,
+    input  CLK
+);
+
+    reg enable_latch;
+
+    always_latch begin
+        if (!CLK)
+            enable_latch = ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
