@@ -71,7 +71,7 @@ module ring_node (
     reg          request;
     reg  [1:0]   request_opcode;
     reg  [15:0]  request_address;
-    reg  [127:0] request_data;   // payload, then the read data of a finished read
+    reg  [127:0] request_data;   // payload, then the reply
 
     wire         ack_seen;
     wire         core_reset_seen;
@@ -95,7 +95,6 @@ module ring_node (
     reg  [15:0]  out_word;
     wire         settled;
     wire         take_reply;
-    wire         take_read_data;
     wire         capture_address;
     wire         capture_data;
     wire         address_clock;
@@ -233,7 +232,6 @@ module ring_node (
 
     assign settled = quiet_count == QUIET_CYCLES;
     assign take_reply = (state == STATE_REQUEST) & ack_seen & ~core_reset_seen;
-    assign take_read_data = take_reply & (request_opcode == REQUEST_READ);
 
     always @(posedge ring_clk) begin
         if (ring_rst) begin
@@ -285,7 +283,7 @@ module ring_node (
 
     // PAYLOAD
     assign capture_address = accept | ((frame_mode == MODE_CAPTURE) & word_address);
-    assign capture_data = ((frame_mode == MODE_CAPTURE) & word_data) | take_read_data;
+    assign capture_data = ((frame_mode == MODE_CAPTURE) & word_data) | take_reply;
 
     clock_gate u_address_gate (
         .clk         (ring_clk),
@@ -308,8 +306,9 @@ module ring_node (
             request_address <= in_data;
     end
 
+    // Every reply is loaded, but only the data of a finished read is shown.
     always @(posedge data_clock) begin
-        if (take_read_data)
+        if (take_reply)
             request_data <= core_reply_data;
         else
             request_data[{data_slot, 4'b0000} +: 16] <= in_data;
