@@ -1,6 +1,6 @@
 // Output skid with two writes and one read a cycle, and the pipeline advance enable.
 module egress_buffer #(
-    parameter SKID_DEPTH = 8,
+    parameter SKID_DEPTH = 4,
     parameter ADVANCE_COPIES = 5
 ) (
     input                       clk,

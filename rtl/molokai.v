@@ -1,6 +1,6 @@
 // SRv6 TI-LFA repair-list imposer for one 400 Gb/s host port.
 module molokai #(
-    parameter SKID_DEPTH = 8
+    parameter SKID_DEPTH = 4
 ) (
     // CLOCKS AND RESETS
     input          clk,
