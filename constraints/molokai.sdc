@@ -109,6 +109,9 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -max [dict get $budget ring_scan] [get_ports {scan_out[15]}]
 
 # RESETS
+# Each reset pin gets a zero arrival at its own clock only so that the bound below has a start point.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 # rst_n and ring_rst_n are asynchronous at the pins and enter only their own reset synchronizer, so a bound keeps the wire short.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # No hold check on the reset pins, since their edges have no fixed relation to either clock.

@@ -678,8 +678,12 @@ Ring reset alone
      - unaffected
    * - state
      - the outstanding request is abandoned
-     - node idle, no outstanding request, RESULT reports NONE. The node waits
-       for the core's acknowledge to be low before its first request.
+     - node idle, no outstanding request, RESULT reports NONE. A READ or
+       WRITE is accepted as usual, but it reaches the core only after the
+       core's acknowledge has been low for 31 ``ring_clk`` cycles, and RESULT
+       reads PENDING until then. The core may still be serving a request that
+       the reset abandoned, and this wait keeps its late acknowledge from
+       being taken as the new request's reply.
 
 Both resets together
 --------------------

@@ -1,0 +1,107 @@
+# PATHS
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir     $::env(FLOW_DIR)
+set build_dir    $::env(FLOW_BUILD)
+set report_dir   $build_dir/reports
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {L R SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+foreach master $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Drive strengths below x1 and the hold-only cells are kept out of repair, as in the kit's own flow.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* SDF*}
+
+# FLOORPLAN
+set site_name        asap7sc7p5t
+set core_utilization 0.54
+set die_aspect       1.25   ;# width over height
+set core_margin      1.08   ;# die edge to core, four rows
+
+# Channel sizing: hold buffers at every SRAM input, and a capture and a hold register at every output.
+set hold_buffers_per_input 5
+set hold_buffer_master     BUFx2_ASAP7_75t_L
+set capture_master         SDFHx1_ASAP7_75t_L
+set channel_density        0.5
+set channel_min_width      4.32
+set macro_halo_x           0.54
+set macro_halo_y           0.54
+set ring_corner_width      12.96
+set adjacency_free_min     8.64
+set adjacency_free_density 50
+
+# Macro groups by master and instance path.
+set protection_master  fakeram7_256x32
+set protection_pattern {^u_protection[./]}
+set adjacency_master   fakeram_256x64
+set adjacency_pattern  {^u_adjacency[./]}
+set repair_master      fakeram_256x128
+set repair_pattern     {^u_repair[./]}
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set packet_in_ports   {s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tuser s_axis_tvalid s_axis_tready}
+set packet_out_ports  {m_axis_tdata m_axis_tkeep m_axis_tlast m_axis_tuser m_axis_tvalid m_axis_tready}
+set failure_ports     {fail_valid fail_index fail_up fail_ready}
+set north_clock_ports {clk rst_n}
+set south_ports       {ring_clk ring_rst_n ring_in_valid ring_in_first ring_in_data
+                       ring_out_valid ring_out_first ring_out_data scan_en scan_in scan_out}
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# POWER GRID
+set power_net  VDD
+set ground_net VSS
+set rail_width 0.018
+set mesh_m8_width 0.08
+set mesh_m8_pitch 2.7
+set mesh_m9_width 0.8
+set mesh_m9_pitch 10.8
+set mesh_m9_spacing 0.5
+set channel_m9_spacing 0.2
+set channel_m9_width 0.4
+set macro_m5_width 0.12
+set macro_m5_pitch 2.0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# TAPS
+set tap_master   TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+set scan_chain_count 16
+set scan_enable_port scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set ring_clock       ring_clk
+set core_clock       clk
+set ring_chain       15
+set async_inputs     {rst_n ring_rst_n}
+set scan_inverter    INVx2_ASAP7_75t_L
+
+# PLACEMENT
+set place_density 0.62
