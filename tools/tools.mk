@@ -32,14 +32,17 @@ EQUIV_TOOL := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
 EQUIV_JOB := tools/equivalence.yaml
 
-# $(call reference,OUT_DIR): the RTL as the golden design, OUT_DIR/ref.v with its boxes and findings.
+# $(call reference,OUT_DIR[,PORTS]): the RTL as the golden design, OUT_DIR/ref.v with its boxes and findings;
+# PORTS are outputs that the netlist lacks (the scan outputs, once chains are stitched).
 reference = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(if $(SKID_DEPTH),-G SKID_DEPTH=$(SKID_DEPTH)) \
+    $(addprefix --remove-port ,$(2)) \
     --threads $(THREADS) -o $(1)/ref.v --findings $(1)/findings.txt -f $(RTL_LIST) > $(1)/ref.log 2>&1
 
 # $(call equivalence,WORK_DIR,CHECK_DIR,NETLIST_DIR): CHECK_DIR holds the reference and gets the job, its report
 # and log. The checker refuses paths through a link and inputs in its own folder, so it runs in the real WORK_DIR
 # with CHECK_DIR and NETLIST_DIR one folder below.
 equivalence = sed -e 's|@TOP@|$(TOP)|g' -e 's|@CHECK_DIR@|$(2)|g' -e 's|@NETLIST_DIR@|$(3)|g' \
+    -e 's|@CONSTANTS@|$(if $(4),{$(4)},{})|g' \
     -e 's|@THREADS@|$(THREADS)|g' -e "s|@LIBERTY@|$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)',))|" -e 's|,]|]|' \
     $(EQUIV_JOB) > $(1)/$(2)/job.yaml && \
     (cd $$(realpath $(1)) && $(EQUIV_TOOL) --config $(2)/job.yaml > $(2)/equivalence.log 2>&1)
@@ -49,3 +52,10 @@ equivalence = sed -e 's|@TOP@|$(TOP)|g' -e 's|@CHECK_DIR@|$(2)|g' -e 's|@NETLIST
 PNR_TOOL := laypnr
 PNR_VERSION := $(shell $(PNR_TOOL) -version 2>/dev/null)
 PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+
+# SIMULATION
+SIM_TOOL := poppy
+SIM_VERSION := $(shell $(SIM_TOOL) --version 2>/dev/null | head -1)
+
+# $(call simulate,TOP,FILES,LOG): compile and run at once, four-state; exits 1 on an error or a failed assertion.
+simulate = $(SIM_TOOL) sim --top $(1) $(2) > $(3) 2>&1
