@@ -12,7 +12,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth equivalence floorplan place clean FORCE
+.PHONY: all synth equivalence equivalence_placed model_check ci floorplan place clean FORCE
 all: synth
 
 # STAGES
@@ -67,6 +67,46 @@ else
 floorplan place:
 	@echo "$@: flow/flow.mk is missing, so there is no layout stage yet" >&2; exit 1
 endif
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The last netlist of the placement flow, with the scan chains stitched, against the RTL in functional mode:
+# scan_en is held low and the scan outputs, which the RTL ties low, are taken off both designs.
+PLACED_NETLIST_DIR := $(BUILD)/placed_netlist
+EQUIV_PLACED_DIR := $(BUILD)/equivalence_placed
+
+equivalence_placed: $(EQUIV_PLACED_DIR)/inputs.sha
+	@tail -1 $(EQUIV_PLACED_DIR)/equivalence.log
+
+$(PLACED_NETLIST_DIR)/inputs.sha: $(PLACE_STAMP) FORCE
+	$(call stage,$(LAYOUT_DIR)/5_place.odb flow/netlist.tcl scripts/drop_output.py,$(PNR_VERSION),\
+	    $(PLACED_NETLIST_DIR)/$(TOP).v,\
+	    rm -rf $(PLACED_NETLIST_DIR)/stages && cp -r $(SYNTH_DIR)/stages $(PLACED_NETLIST_DIR)/stages \
+	    && env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_BUILD=$(LAYOUT_DIR) NETLIST_DB=$(LAYOUT_DIR)/5_place.odb \
+	    NETLIST_OUT=$(PLACED_NETLIST_DIR)/$(TOP)_scan.v $(PNR_RUN) flow/netlist.tcl > $(PLACED_NETLIST_DIR)/netlist.log 2>&1 \
+	    && python3 scripts/drop_output.py $(PLACED_NETLIST_DIR)/$(TOP)_scan.v $(PLACED_NETLIST_DIR)/$(TOP).v scan_out)
+
+$(EQUIV_PLACED_DIR)/inputs.sha: $(PLACED_NETLIST_DIR)/inputs.sha FORCE
+	$(call stage,$(RTL_LIST) $(RTL_FILES) $(PLACED_NETLIST_DIR)/$(TOP).v $(EQUIV_JOB) tools/tools.mk $(SLOW_LIBS),\
+	    $(SYNTH_VERSION) $(EQUIV_VERSION) SKID_DEPTH=$(SKID_DEPTH),$(EQUIV_PLACED_DIR)/report.json,\
+	    rm -f $(EQUIV_PLACED_DIR)/report.json && $(call reference,$(EQUIV_PLACED_DIR),scan_out) \
+	    && $(call equivalence,$(BUILD),equivalence_placed,placed_netlist,scan_en: 0) \
+	    || { tail -5 $(EQUIV_PLACED_DIR)/equivalence.log; exit 1; })
+
+# MODEL SELF-CHECK
+MODEL_DIR := $(BUILD)/model
+
+model_check:
+	@mkdir -p $(MODEL_DIR)
+	$(call simulate,model_check,model/molokai_model_pkg.sv tb/model_check.sv,$(MODEL_DIR)/model_check.log) \
+	    || { tail -20 $(MODEL_DIR)/model_check.log; exit 1; }
+	@grep -E "^[0-9]+ passed, [0-9]+ failed" $(MODEL_DIR)/model_check.log
+
+# CONTINUOUS INTEGRATION
+# The sign-off checks that need only the sources, then the flow through placement and its own checks.
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+ci:
+	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR)

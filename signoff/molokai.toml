@@ -63,3 +63,11 @@ reason = "reserved sideband bits, specified to read 0 (bits 9 to 12 are kept for
 what = "unread_input"
 names = ["s_axis_tuser[11]", "s_axis_tuser[12]", "s_axis_tuser[13]", "s_axis_tuser[14]", "s_axis_tuser[15]", "s_axis_tuser[16]", "s_axis_tuser[17]", "s_axis_tuser[18]", "s_axis_tuser[19]", "s_axis_tuser[20]", "s_axis_tuser[21]", "s_axis_tuser[22]", "s_axis_tuser[23]", "s_axis_tuser[24]", "s_axis_tuser[25]", "s_axis_tuser[26]", "s_axis_tuser[27]", "s_axis_tuser[28]", "s_axis_tuser[29]", "s_axis_tuser[30]", "s_axis_tuser[31]"]
 reason = "reserved sideband bits above the 11-bit destination index, specified as not read"
+
+# In functional mode the scan ports carry no traffic. The constraints give them the tightest budget of
+# the core clock's own ports, so that the layout keeps them short without their binding anything.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]

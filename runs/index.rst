@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) with the
+constraints' 5% OCV and uncertainty unless a row says otherwise. WNS and TNS are setup slack in ps, hold
+is the worst hold slack in ps, overflow is global-route overflow in tracks left after the router's own
+iterations, and area is standard-cell area in um2 (macros add 11,938 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 9 9 9 9 8 10 12
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - R1
+     - f9ea200
+     - synthesis, depths 4 to 12
+     - 45,724 to 58,828
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R2
+     - 75e9eaf
+     - legal placement
+     - 56,420
+     - +45.4
+     - 0
+     - -8.0 (ideal clocks)
+     - 0
+     - not run
+     - 9,121.5
+
+Records
+-------
+
+.. toctree::
+
+   r1_skid_depth
+   r2_first_placement

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Runs every continuous-integration step, goes on after a failure, and ends with one count line.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAIL"
+    fi
+}
+
+signoff_step() {
+    local log=$1
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log"
+}
+
+mkdir -p build/ci
+
+# FUNCTION
+step function signoff_step build/ci/function.log run signoff/molokai.toml --only "$CI_FUNCTION_CHECKS" --out build/ci/function -j 8
+
+# MODEL SELF-CHECK
+step model make --no-print-directory model_check
+
+# FLOW THROUGH PLACEMENT
+step placement make --no-print-directory place_report
+step floorplan make --no-print-directory check_floorplan
+step equivalence make --no-print-directory equivalence_placed
+step early signoff_step build/ci/early.log run signoff/molokai.toml --early build/layout/5_place.def --out build/ci/early -j 8
+
+echo "ci: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
