@@ -46,7 +46,8 @@ module egress_buffer #(
 
     reg             advance_local;
     reg             head_valid;
-    reg [WIDTH-1:0] head;
+    reg [WIDTH-2:0] head;            // tlast held apart
+    reg             head_last;
     reg [3:0]       read_slot;
     reg [3:0]       write_slot;
     reg [3:0]       stored;          // ring entries behind the head
@@ -106,8 +107,18 @@ module egress_buffer #(
         .gated_clk   (head_clock)
     );
 
+    wire [WIDTH-1:0] head_source = stored != 4'd0 ? ring_head : main_entry;
+
     always @(posedge head_clock)
-        head <= stored != 4'd0 ? ring_head : main_entry;
+        head <= {head_source[WIDTH-1:577], head_source[575:0]};
+
+    // tlast is a control output, so it is reset and never unknown while the port is idle.
+    always @(posedge clk) begin
+        if (rst)
+            head_last <= 1'b0;
+        else if (head_fill)
+            head_last <= head_source[576];
+    end
 
     // OCCUPANCY
     always @(posedge clk) begin
@@ -156,8 +167,8 @@ module egress_buffer #(
     // PACKET OUT
     assign m_axis_tdata = head[511:0];
     assign m_axis_tkeep = head[575:512];
-    assign m_axis_tlast = head[576];
-    assign m_axis_tuser = {23'd0, head[585:577]};
+    assign m_axis_tlast = head_last;
+    assign m_axis_tuser = {23'd0, head[584:576]};
     assign m_axis_tvalid = head_valid;
 
 endmodule
