@@ -92,6 +92,9 @@ $(EQUIV_PLACED_DIR)/inputs.sha: $(PLACED_NETLIST_DIR)/inputs.sha FORCE
 	    && $(call equivalence,$(BUILD),equivalence_placed,placed_netlist,scan_en: 0) \
 	    || { tail -5 $(EQUIV_PLACED_DIR)/equivalence.log; exit 1; })
 
+# PROJECT CHECKS
+include scripts/checks.mk
+
 # MODEL SELF-CHECK
 MODEL_DIR := $(BUILD)/model
 

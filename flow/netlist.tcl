@@ -1,5 +1,3 @@
-source $::env(FLOW_DIR)/settings.tcl
-
 read_db $::env(NETLIST_DB)
 
 # Taps and fill carry no logic, so they stay out of the netlist.
