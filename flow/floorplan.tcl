@@ -200,23 +200,37 @@ proc macro_height {inst} {
   return [expr {double([[$inst getMaster] getHeight]) / $dbu}]
 }
 
-set upper_row_y [snap_up [expr {$core_ly + [macro_height $bank(0)]}] $core_ly $row_height]
+# Macro pins sit on M4 tracks only when the macro's origin is on the M4 pitch, so each row of the
+# strip starts on the first placement row that is.
+proc on_pin_track {y} {
+  global macro_pin_pitch
+  expr {round($y * 1000) % round($macro_pin_pitch * 1000) == 0}
+}
+set strip_y $core_ly
+while {![on_pin_track $strip_y]} {
+  set strip_y [expr {$strip_y + $row_height}]
+}
+set upper_row_y [snap_up [expr {$strip_y + [macro_height $bank(0)]}] $core_ly $row_height]
+while {![on_pin_track $upper_row_y]} {
+  set upper_row_y [expr {$upper_row_y + $row_height}]
+}
+puts "FLOORPLAN strip rows at y = $strip_y and $upper_row_y um"
 set x [snap_up [expr {$core_lx + $ring_corner_width}] $core_lx $site_width]
 set protection_lx $x
 foreach pair {0 1} {
   set left  [expr {2 * $pair}]
   set right [expr {2 * $pair + 1}]
   set right_x [snap_up [expr {$x + [macro_width $bank($left)] + $protection_channel}] $core_lx $site_width]
-  add_macro $bank($left)              $x       $core_ly     MY
-  add_macro $bank($right)             $right_x $core_ly     R0
+  add_macro $bank($left)              $x       $strip_y     MY
+  add_macro $bank($right)             $right_x $strip_y     R0
   add_macro $bank([expr {$left + 4}])  $x       $upper_row_y MY
   add_macro $bank([expr {$right + 4}]) $right_x $upper_row_y R0
-  set x [snap_up [expr {$right_x + [macro_width $bank($right)]}] $core_lx $site_width]
+  set x [snap_up [expr {$right_x + [macro_width $bank($right)] + $macro_gap}] $core_lx $site_width]
 }
 set protection_ux $x
 
-set adjacency_x $x
-add_macro $adjacency $adjacency_x $core_ly MY
+set adjacency_x [snap_up [expr {$x + $macro_gap}] $core_lx $site_width]
+add_macro $adjacency $adjacency_x $strip_y MY
 set adjacency_ux [expr {$adjacency_x + [macro_width $adjacency]}]
 
 # The repair block closes the strip at the east edge, and what is left goes to the adjacency.
@@ -224,13 +238,13 @@ set repair_width 0.0
 foreach slot {0 1 2} {
   set repair_width [expr {$repair_width + [macro_width $sid(0,$slot)] + $repair_channel + [macro_width $sid(1,$slot)]}]
 }
-set x [snap_down [expr {$core_ux - $repair_width - 3 * $site_width}] $core_lx $site_width]
+set x [snap_down [expr {$core_ux - $repair_width - 8 * $site_width}] $core_lx $site_width]
 set repair_lx $x
 foreach slot {0 1 2} {
   set right_x [snap_up [expr {$x + [macro_width $sid(0,$slot)] + $repair_channel}] $core_lx $site_width]
-  add_macro $sid(0,$slot) $x       $core_ly MY
-  add_macro $sid(1,$slot) $right_x $core_ly R0
-  set x [snap_up [expr {$right_x + [macro_width $sid(1,$slot)]}] $core_lx $site_width]
+  add_macro $sid(0,$slot) $x       $strip_y MY
+  add_macro $sid(1,$slot) $right_x $strip_y R0
+  set x [snap_up [expr {$right_x + [macro_width $sid(1,$slot)] + $macro_gap}] $core_lx $site_width]
 }
 set repair_ux $x
 set adjacency_free [expr {$repair_lx - $adjacency_ux}]

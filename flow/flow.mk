@@ -17,8 +17,13 @@ SCAN_STAMP := $(LAYOUT_DIR)/scan/inputs.sha
 PLACE_STAMP := $(LAYOUT_DIR)/place/inputs.sha
 REPORT_STAMP := $(LAYOUT_DIR)/report/inputs.sha
 IMAGE_STAMP := $(LAYOUT_DIR)/image/inputs.sha
+CTS_STAMP := $(LAYOUT_DIR)/cts/inputs.sha
+GLOBAL_ROUTE_STAMP := $(LAYOUT_DIR)/global_route/inputs.sha
+ROUTE_STAMP := $(LAYOUT_DIR)/route/inputs.sha
+GDS_STAMP := $(LAYOUT_DIR)/gds/inputs.sha
+ROUTE_IMAGE_STAMP := $(LAYOUT_DIR)/route_image/inputs.sha
 
-.PHONY: pdn taps scan place_report layout_image check_floorplan
+.PHONY: pdn taps scan place_report layout_image check_floorplan cts global_route route gds route_image
 
 floorplan: $(FLOORPLAN_STAMP)
 pdn: $(PDN_STAMP)
@@ -28,6 +33,12 @@ place: $(PLACE_STAMP)
 place_report: $(REPORT_STAMP)
 	@cat $(LAYOUT_DIR)/reports/placed_summary.txt
 layout_image: $(IMAGE_STAMP)
+cts: $(CTS_STAMP)
+global_route: $(GLOBAL_ROUTE_STAMP)
+route: $(ROUTE_STAMP)
+	@cat $(LAYOUT_DIR)/reports/routed_summary.txt
+gds: $(GDS_STAMP)
+route_image: $(ROUTE_IMAGE_STAMP)
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP) FORCE
 	$(call stage,$(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_SETTINGS) $(KIT_FILES),$(PNR_VERSION),\
@@ -53,6 +64,19 @@ $(REPORT_STAMP): $(PLACE_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/5_place.odb flow/report.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
 	    $(LAYOUT_DIR)/reports/placed_summary.txt,$(call layout,report))
 
+$(CTS_STAMP): $(PLACE_STAMP) FORCE
+	$(call stage,$(LAYOUT_DIR)/5_place.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	    $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_DIR)/6_cts.def,$(call layout,cts))
+
+$(GLOBAL_ROUTE_STAMP): $(CTS_STAMP) FORCE
+	$(call stage,$(LAYOUT_DIR)/6_cts.odb flow/global_route.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	    $(LAYOUT_DIR)/7_global_route.odb $(LAYOUT_DIR)/7_global_route.def,$(call layout,global_route))
+
+$(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP) FORCE
+	$(call stage,$(LAYOUT_DIR)/7_global_route.odb flow/route.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/reports/routed_summary.txt,\
+	    $(call layout,route))
+
 # PICTURE
 # The router draws none, so OpenROAD renders the placed DEF without a display.
 IMAGE_TOOL ?= openroad
@@ -63,6 +87,39 @@ $(IMAGE_STAMP): $(PLACE_STAMP) FORCE
 	    rm -f $(IMAGE_FILE) && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(abspath $(PLACED_DEF)) \
 	    IMAGE_FILE=$(abspath $(IMAGE_FILE)) timeout 300 $(IMAGE_TOOL) -gui -no_splash flow/image.tcl \
 	    > $(LAYOUT_DIR)/image/image.log 2>&1 && test -s $(IMAGE_FILE))
+
+ROUTE_IMAGE_FILE := $(LAYOUT_DIR)/reports/routed.png
+ROUTE_IMAGE_WIDTH := 800
+
+$(ROUTE_IMAGE_STAMP): $(ROUTE_STAMP) FORCE
+	$(call stage,$(LAYOUT_DIR)/final.def flow/route_image.tcl,$(shell $(IMAGE_TOOL) -version 2>/dev/null) $(ROUTE_IMAGE_WIDTH),\
+	    $(ROUTE_IMAGE_FILE),\
+	    rm -f $(ROUTE_IMAGE_FILE) && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	    IMAGE_DEF=$(abspath $(LAYOUT_DIR)/final.def) IMAGE_FILE=$(abspath $(ROUTE_IMAGE_FILE)) IMAGE_WIDTH=$(ROUTE_IMAGE_WIDTH) \
+	    timeout 600 $(IMAGE_TOOL) -gui -no_splash flow/route_image.tcl > $(LAYOUT_DIR)/route_image/route_image.log 2>&1 \
+	    && test -s $(ROUTE_IMAGE_FILE))
+
+# GDS
+# KLayout streams the routed DEF with the kit's cell layouts, which stay instances, through the flow's own
+# merge script. The technology file finds the LEFs relative to the DEF's folder, or vias go missing with only a
+# warning, so a copy with those paths is written beside the DEF. The macros have no layout and stay empty.
+GDS_TOOL ?= klayout
+GDS_FILE := $(LAYOUT_DIR)/final.gds
+GDS_TECH := $(LAYOUT_DIR)/klayout.lyt
+GDS_LEFS := $(filter %.lef,$(KIT_FILES))
+CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_EMPTY := fakeram.*
+
+$(GDS_STAMP): $(ROUTE_STAMP) FORCE
+	$(call stage,$(LAYOUT_DIR)/final.def $(CELL_GDS) $(GDS_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt,\
+	    $(shell $(GDS_TOOL) -v 2>/dev/null) $(GDS_EMPTY),$(GDS_FILE),\
+	    rm -f $(GDS_FILE) && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(GDS_TECH) --lef-files $(GDS_LEFS) --reference-dir $(LAYOUT_DIR) \
+	    && env GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(GDS_TOOL) -zz -rd design_name=$(TOP) \
+	    -rd in_def=$$(realpath $(LAYOUT_DIR)/final.def) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	    -rd out_file=$(abspath $(GDS_FILE)) -rd tech_file=$(abspath $(GDS_TECH)) -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/gds/gds.log 2>&1 && test -s $(GDS_FILE) \
+	    || { tail -20 $(LAYOUT_DIR)/gds/gds.log; exit 1; })
 
 # FLOORPLAN AND SCAN TARGETS
 check_floorplan: $(PLACE_STAMP)

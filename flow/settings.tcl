@@ -49,6 +49,8 @@ set macro_halo_y           0.54
 set ring_corner_width      12.96
 set adjacency_free_min     8.64
 set adjacency_free_density 50
+set macro_pin_pitch       0.048  ;# M4 track pitch of the macros' pins
+set macro_gap             0.1    ;# between macros placed back to back, for the metal spacing rules
 
 # Macro groups by master and instance path.
 set protection_master  fakeram7_256x32
@@ -76,15 +78,22 @@ set clock_layers  M4-M7
 set power_net  VDD
 set ground_net VSS
 set rail_width 0.018
-set mesh_m8_width 0.08
-set mesh_m8_pitch 2.7
-set mesh_m9_width 0.8
-set mesh_m9_pitch 10.8
-set mesh_m9_spacing 0.5
-set channel_m9_spacing 0.2
-set channel_m9_width 0.4
-set macro_m5_width 0.12
-set macro_m5_pitch 2.0
+# Strap width, spacing inside the pair and least gap to the next pair, by kind of M9 pair.
+set m9_pairs {
+  mesh    {1.6 1.0 2.16}
+  narrow  {0.8 1.0 1.3}
+  channel {0.4 0.2 0.8}
+}
+set macro_pairs {
+  fakeram7_256x32 {2 narrow}
+  fakeram_256x64  {2 mesh}
+  fakeram_256x128 {2 mesh}
+}
+set m9_pitch 10.8             ;# most distance between the centres of two pairs
+set m9_macro_clearance 0.108  ;# strap edge to macro edge, on either side
+set m8_width 0.12
+set stack_cuts 3              ;# cuts along the rail in each via stack
+set stack_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
@@ -105,3 +114,37 @@ set scan_inverter    INVx2_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+# The fast corner reads the same cells at FF. The macros have one view, which serves both corners.
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+}
+foreach master $macro_masters {
+  lappend fast_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+set port_buffer       BUFx2_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer  M5
+set clock_max_skew    40   ;# ps, the tree's own and a reserve for routing
+set macro_clock_pin   clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# TIMING REPAIR
+set setup_margin 5    ;# ps
+set hold_margin  10   ;# ps
+set slew_margin  10   ;# percent of each limit
+set cap_margin   10   ;# percent of each limit
+set hold_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ROUTING
+set route_layer_adjustment 0.25
+set fill_cells             {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

@@ -1,0 +1,64 @@
+source $::env(FLOW_DIR)/settings.tcl
+
+# CORNERS
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -digits 1 > $report_dir/global_route_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > $report_dir/global_route_hold_$corner.rpt
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# TIMING REPAIR
+# The routes price each wire on its own layers, so what placement estimates missed is repaired here.
+repair_timing -setup -setup_margin $setup_margin
+
+# The routes push a few nets over the slew limit, some of them in the scan enable's tree. Case analysis hides
+# that tree's slew from the timer while sign-off still checks it, so it is lifted for this repair and the
+# constraints are read again after it.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_sdc $::env(FLOW_SDC)
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+# Repaired cells are legalized and their nets routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion.rpt
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner > $report_dir/global_route_skew_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+# OUTPUT
+write_guides $build_dir/7_global_route.guide
+write_db $build_dir/7_global_route.odb
+write_def $build_dir/7_global_route.def
