@@ -46,7 +46,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views for the top are written without the drivers, which the top's own cells replace and which
+# would otherwise count into every arc of the view.
+if {![info exists ::env(MOLOKAI_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES

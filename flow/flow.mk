@@ -77,6 +77,23 @@ $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP) FORCE
 	    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/reports/routed_summary.txt,\
 	    $(call layout,route))
 
+# HAND-OFF VIEWS
+# Parasitics, a timing view for each corner, the abstract and the constraints as read. The SDC leaves its
+# port drivers out (MOLOKAI_VIEWS), and each corner has a session of its own.
+VIEWS_STAMP := $(LAYOUT_DIR)/views/inputs.sha
+VIEW_FILES := $(addprefix $(LAYOUT_DIR)/views/$(TOP),.lef .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+
+view = $(LAYOUT_ENV) MOLOKAI_VIEWS=1 VIEW_CORNER=$(1) TOP_NAME=$(TOP) \
+    $(PNR_RUN) -log $(LAYOUT_DIR)/views/$(1).log flow/views.tcl > $(LAYOUT_DIR)/views/$(1).out 2>&1 \
+    || { tail -20 $(LAYOUT_DIR)/views/$(1).out; exit 1; }
+
+.PHONY: views
+views: $(VIEWS_STAMP)
+
+$(VIEWS_STAMP): $(ROUTE_STAMP) FORCE
+	$(call stage,$(LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	    $(VIEW_FILES),$(call view,slow) && $(call view,fast))
+
 # PICTURE
 # The router draws none, so OpenROAD renders the placed DEF without a display.
 IMAGE_TOOL ?= openroad

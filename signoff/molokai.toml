@@ -16,6 +16,10 @@ name = "shift"
 sdc = ["constraints/molokai.sdc"]
 vars = { MOLOKAI_MODE = "shift" }
 
+# The specification states its IR-drop limit at the slow corner, where leakage is highest.
+[power]
+corner = "SS"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
