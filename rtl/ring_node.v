@@ -307,11 +307,17 @@ module ring_node (
     end
 
     // Every reply is loaded, but only the data of a finished read is shown.
+    // Each word goes to its slot by a constant select, since a shifted write mask is sized wrongly
+    // by some simulators once the RTL has been through a netlist writer.
+    integer slot;
+
     always @(posedge data_clock) begin
         if (take_reply)
             request_data <= core_reply_data;
         else
-            request_data[{data_slot, 4'b0000} +: 16] <= in_data;
+            for (slot = 0; slot < 8; slot = slot + 1)
+                if ({29'd0, data_slot} == slot)
+                    request_data[16*slot +: 16] <= in_data;
     end
 
     assign ring_out_valid = out_valid;
