@@ -12,7 +12,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth equivalence equivalence_placed model_check ci floorplan place clean FORCE
+.PHONY: all synth equivalence equivalence_placed model_check ci signoff floorplan place clean FORCE
 all: synth
 
 # STAGES
@@ -110,6 +110,14 @@ CI_FUNCTION_CHECKS ?= lock,design,bench
 
 ci:
 	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
+
+# SIGN-OFF
+# The whole block from its sources to GDS, the sign-off command and the project's own checks. Only
+# SIGNOFF PASS with every own check passing signs the block off.
+SIGNOFF_ARGS ?=
+
+signoff:
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR)

@@ -40,6 +40,16 @@ iterations, and area is standard-cell area in um2 (macros add 11,938 um2).
      - 0
      - not run
      - 9,121.5
+   * - R3
+     - 43f2190
+     - GDS and full sign-off
+     - 60,941
+     - +92.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 9,746.3
 
 Records
 -------
@@ -48,3 +58,4 @@ Records
 
    r1_skid_depth
    r2_first_placement
+   r3_first_full_pass

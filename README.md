@@ -1,0 +1,60 @@
+# Molokai-SRH
+
+Molokai-SRH imposes SRv6 TI-LFA repair lists on the packets of one 400 Gb/s host port of a DPU. It takes
+a 512-bit AXI4-Stream with an 11-bit destination index, looks up the protection table (2,048 entries in
+eight 256x32 SRAMs) and a 512-entry liveness vector, and when the primary next hop is down it inserts up to
+three repair SIDs from a two-epoch repair table (six 256x128 SRAMs) into the packet's SRH, or adds a new
+SRH, relooks up the egress next hop in a 256x64 adjacency table, and sends the rewritten packet east with
+the egress next hop in its sideband. Tables, the epoch flip and the counters sit on a 16-bit register ring
+on its own 200 MHz clock. The block is one flat ASAP7 layout, `molokai`, at 1.0 GHz with 15 SRAM macros.
+
+![Routed layout: the packet band above, the SRAM strip along the south edge](doc/images/molokai_routed.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), what the ports and registers show is
+[doc/interface.rst](doc/interface.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+Figures are sign-off's, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and extracted parasitics unless
+noted. Each names the commit and the run in [runs/](runs/index.rst) that made it.
+
+| target | limit | measured | commit, run |
+|---|---|---|---|
+| core clock, setup | 1.0 GHz | +92.5 ps (func, SS); +683 ps in shift | 43f2190, R3 |
+| hold, with 8 ps uncertainty | FF corner too | +5.9 ps (FF), +18.6 ps (SS) | 43f2190, R3 |
+| ring clock | 200 MHz | met in the same slack figures | 43f2190, R3 |
+| clock insertion, skew | at most 350 ps, 80 ps | 230.8 ps (mean), 29.9 ps | 43f2190, R3 |
+| port budgets | 400 / 450 / 550 / 2000 ps | met (the sdc and slack checks) | 43f2190, R3 |
+| SLVT share | at most 28% of cells | 0.35% | 852da19, own check |
+| outline | 1.25:1 at 54% | 214.3 x 171.5 um die, 53.98% at the floorplan | 75e9eaf, R2 |
+| placed cells | about 50,000 | 60,941 (50,060 before the tree and hold padding) | 43f2190, R3 |
+| SKID_DEPTH | 4 to 12 | 4, the smallest, which is nearest 50,000 cells | f9ea200, R1 |
+| static IR drop | 2% per rail | 0.59% at the typical corner | 43f2190, R3 |
+| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router and 0 DRC violations, LVS clean | 43f2190, R3 |
+| ingress throughput | at least 400 Gb/s | 487.8 Gb/s on the workload run | a2c97cf, bench |
+| first beat in to first beat out | at most 16 cycles | 13 cycles | a2c97cf, bench |
+
+## Status
+
+It is not signed off. Open items stand in [signoff/pending](signoff/pending) and [tb/pending](tb/pending)
+with their figures and causes. The figures above come from commits 43f2190 (layout and sign-off) and
+a2c97cf (testbench).
+
+## Building and testing
+
+The project needs the installed tools named in [tools/README.rst](tools/README.rst) (synthesis, place and
+route, simulation, equivalence), OpenROAD, Yosys, Verilator and KLayout, the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
+`build/` may be a link to a folder outside the checkout.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off function checks, the model's self-check, synthesis through legal placement, the floorplan and scan check, the equivalence proof of the placed netlist, and the early sign-off |
+| `make synth` | synthesis at the slow corner into `build/synth/` |
+| `make place_report` | floorplan, power grid, taps, scan swap, placement and stitching, with a timing summary |
+| `make equivalence_placed` | the placed netlist with its scan chains proved equal to the RTL |
+| `make gds` | clock tree, routing, fill and the GDS in `build/layout/` |
+| `make views` | the hand-off views: SPEF, Liberty for the slow and fast corners, abstract LEF and SDC |
+| `make signoff` | the whole block to GDS, the `signoff` command and the project's own checks (scan shift, four-state reset, SLVT share, outline, clock tree) |
+
+`.ci/run` installs what it needs and calls `make ci`.
