@@ -73,9 +73,22 @@ puts "FLOORPLAN core $sites sites x $rows rows = [format %.3f $core_width] x [fo
 puts "FLOORPLAN die [format %.3f $die_width] x [format %.3f $die_height] um, aspect [format %.4f [expr {$die_width / $die_height}]]"
 puts "FLOORPLAN starting utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %"
 
+# The outline was frozen at RTL freeze. The arithmetic above stays as a record of what the present
+# netlist would ask for, but the frozen die and core are what the floorplan uses.
+set die_box [list 0 0 $die_width $die_height]
+set core_box [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+if {[info exists die_outline]} {
+  set die_box $die_outline
+  set core_box $core_outline
+  lassign $core_box core_x0 core_y0 core_x1 core_y1
+  set frozen_core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+  puts "FLOORPLAN frozen die $die_box, core $core_box"
+  puts "FLOORPLAN starting utilization in the frozen outline [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $frozen_core_area}]] %"
+}
+
 initialize_floorplan \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]] \
+  -die_area  $die_box \
+  -core_area $core_box \
   -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 

@@ -37,6 +37,9 @@ set site_name        asap7sc7p5t
 set core_utilization 0.54
 set die_aspect       1.25   ;# width over height
 set core_margin      1.08   ;# die edge to core, four rows
+# Outline frozen at RTL freeze: 54% of the first full pass's cells and macros at 1.25:1, in um.
+set die_outline      {0 0 214.326 171.45}
+set core_outline     {1.08 1.08 213.246 170.37}
 
 # Channel sizing: hold buffers at every SRAM input, and a capture and a hold register at every output.
 set hold_buffers_per_input 5

@@ -59,3 +59,4 @@ Records
    r1_skid_depth
    r2_first_placement
    r3_first_full_pass
+   rtl_freeze
