@@ -105,8 +105,9 @@ model_check:
 	@grep -E "^[0-9]+ passed, [0-9]+ failed" $(MODEL_DIR)/model_check.log
 
 # CONTINUOUS INTEGRATION
-# The sign-off checks that need only the sources, then the flow through placement and its own checks.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# The sign-off checks that need only the sources (coverage and mutants from RTL freeze on), then the flow
+# through placement and its own checks.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
