@@ -3,23 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: pass"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "=== $name: FAIL"
-    fi
-}
+source scripts/steps.sh
 
 signoff_step() {
     local log=$1
@@ -43,6 +27,4 @@ step floorplan make --no-print-directory check_floorplan
 step equivalence make --no-print-directory equivalence_placed
 step early signoff_step build/ci/early.log run signoff/molokai.toml --early build/layout/5_place.def --out build/ci/early -j 8
 
-echo "ci: failed:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

@@ -3,23 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: pass"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "=== $name: FAIL"
-    fi
-}
+source scripts/steps.sh
 
 final="CHECK_DB=build/layout/final.odb CHECK_DEF=build/layout/final.def"
 
@@ -40,6 +24,4 @@ step vt_share make --no-print-directory check_vt_share $final
 step utilization make --no-print-directory check_utilization $final
 step clock_tree make --no-print-directory check_clock_tree $final
 
-echo "signoff: failed:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary signoff
