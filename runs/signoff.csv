@@ -1,0 +1,17 @@
+name,figure,value
+molokai,bench_cycles,26483
+molokai,bench_ingress_gbps,487.8
+molokai,bench_latency_cycles,13
+molokai,cell_area_um2,9746.31
+molokai,core_area_um2,35917.6
+molokai,die_area_um2,36746.2
+molokai,excepted_endpoints,1124
+molokai,exceptions,7
+molokai,hold_slack_ns,0.005862
+molokai,max_delays_ns,1
+molokai,period_ns,1
+molokai,power_mw,98.2063
+molokai,setup_slack_ns,0.092536
+molokai,synth_cells,45951
+molokai,timed_endpoints,69940
+molokai,wire_length_um,513057
