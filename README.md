@@ -16,29 +16,38 @@ The specification is [doc/plan.rst](doc/plan.rst), what the ports and registers 
 ## Targets and results
 
 Figures are sign-off's, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and extracted parasitics unless
-noted. Each names the commit and the run in [runs/](runs/index.rst) that made it.
+noted. Each names the commit and the run in [runs/](runs/index.rst) that made it. R4 is the sign-off run.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz | +92.5 ps (func, SS); +683 ps in shift | 43f2190, R3 |
-| hold, with 8 ps uncertainty | FF corner too | +5.9 ps (FF), +18.6 ps (SS) | 43f2190, R3 |
-| ring clock | 200 MHz | met in the same slack figures | 43f2190, R3 |
-| clock insertion, skew | at most 350 ps, 80 ps | 230.8 ps (mean), 29.9 ps | 43f2190, R3 |
-| port budgets | 400 / 450 / 550 / 2000 ps | met (the sdc and slack checks) | 43f2190, R3 |
-| SLVT share | at most 28% of cells | 0.35% | 852da19, own check |
-| outline | 1.25:1 at 54% | 214.3 x 171.5 um die, 53.98% at the floorplan | 75e9eaf, R2 |
-| placed cells | about 50,000 | 60,941 (50,060 before the tree and hold padding) | 43f2190, R3 |
-| SKID_DEPTH | 4 to 12 | 4, the smallest, which is nearest 50,000 cells | f9ea200, R1 |
-| static IR drop | 2% per rail | 0.59% at the typical corner | 43f2190, R3 |
-| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router and 0 DRC violations, LVS clean | 43f2190, R3 |
-| ingress throughput | at least 400 Gb/s | 487.8 Gb/s on the workload run | a2c97cf, bench |
-| first beat in to first beat out | at most 16 cycles | 13 cycles | a2c97cf, bench |
+| core clock, setup | 1.0 GHz | +92.5 ps (func, SS); +683 ps in shift | 93f35dd, R4 |
+| hold, 8 ps uncertainty | at SS and FF | +18.6 ps (SS), +5.9 ps (FF) | 93f35dd, R4 |
+| ring clock | 200 MHz, 150 ps uncertainty | met within the slack figures above | 93f35dd, R4 |
+| clock insertion, skew | at most 350 ps, 80 ps | 230.8 ps mean, 279.3 ps at the latest pin; skew 29.9 ps (39.5 ps with the SRAM pins) | 93f35dd, R4 and own check |
+| port budgets | in 400, out 450, events 550, ring 2,000 ps | met (sdc, slack and clocks checks) | 93f35dd, R4 |
+| SLVT share | at most 28% of cells | 0.43% | 93f35dd, own check |
+| outline | 1.25:1 at 54% | 214.326 x 171.450 um die, 53.95% at the floorplan, 60.89% routed | 93f35dd, R4 |
+| static IR drop | 2% per rail | 0.57% at SS | 93f35dd, R4 |
+| routing, DRC, LVS | clean, signals on M1 to M7, power on M8 and M9 | 0 router and 0 DRC violations, LVS clean, signals on M2 to M7 | 93f35dd, R4 |
+| ingress throughput | at least 400 Gb/s | 487.8 Gb/s on the workload run | 93f35dd, R4 |
+| first beat in to first beat out | at most 16 cycles | 13 cycles | 93f35dd, R4 |
+| placed cells | about 50,000 (estimate) | 60,941; 50,060 before the tree and hold padding | 93f35dd, R4 |
+| SKID_DEPTH | 4 to 12 | 4, the depth nearest 50,000 cells | f9ea200, R1 |
+
+The block is flat, so flat timing across a hierarchy does not apply. The SRAM macros have typical timing
+views only, so every path through them is an estimate.
 
 ## Status
 
-It is not signed off. Open items stand in [signoff/pending](signoff/pending) and [tb/pending](tb/pending)
-with their figures and causes. The figures above come from commits 43f2190 (layout and sign-off) and
-a2c97cf (testbench).
+Done: the specification, reference model, RTL and testbench; constraints for both modes; the flow from
+synthesis through scan, placement, clock tree and routing to GDS and the hand-off views; the first full
+sign-off, which passed (R4); RTL and outline freeze at commit c019f0a (runs/rtl_freeze.rst); the cases of
+the second review of the plan, each in doc/design_review.rst with the run that covers it.
+
+Open: five control mutants survive (the bars are met), and better tests for them are being written; the
+placed cell count is 22% above the plan's estimate because of hold padding; the plan's M8 mesh over the
+macros was not built (doc/integration.rst says why); the late change that marks packets for punt has not
+been started. The figures above come from commit 93f35dd.
 
 ## Building and testing
 
