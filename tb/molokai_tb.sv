@@ -9,6 +9,7 @@ module molokai_tb;
   localparam int RING_RESET_CYCLES = 4;       // minimum ring reset
   localparam int RESET_EXIT = 3;              // edges from a reset pin rising to the logic running
   localparam int RESULT_WAIT = 6;             // ring cycles between a request and its first poll
+  localparam int QUIET_CYCLES = 31;           // acknowledge low before the first request after a ring reset
   localparam real CORE_RESET_SEEN_NS = 40.0;  // ring sees a core reset end within this time
 
   // RUN SETTINGS
@@ -590,10 +591,16 @@ module molokai_tb;
       return;
     end
     check(frame.received[0][15:4] == frame.sent[0][15:4], $sformatf("claimed frame changed hop or opcode: %s", frame.describe()));
-    if (opcode == OPCODE_RESULT)
+    if (opcode == OPCODE_RESULT) begin
       check(frame.status() inside {STATUS_PENDING, STATUS_DONE, STATUS_FAILED, STATUS_NONE},
             $sformatf("result status %0d: %s", frame.status(), frame.describe()));
-    else if (opcode == OPCODE_READ || opcode == OPCODE_WRITE) begin
+
+      // Contents follow the status claimed at word 0, even if the request finishes inside the frame
+      if (frame.status() != STATUS_DONE)
+        check(frame.data() == 0, $sformatf("result with status %0d carries data: %s", frame.status(), frame.describe()));
+      if (frame.status() == STATUS_NONE)
+        check(frame.received[1] == 16'd0, $sformatf("result NONE names an address: %s", frame.describe()));
+    end else if (opcode == OPCODE_READ || opcode == OPCODE_WRITE) begin
       check(frame.status() inside {STATUS_ACCEPTED, STATUS_BUSY, STATUS_CORE_RESET},
             $sformatf("request status %0d: %s", frame.status(), frame.describe()));
       for (int w = 1; w < 10; w++)
@@ -1306,7 +1313,7 @@ module molokai_tb;
     int     reads_before;
     write_standard_tables();
     for (int phase = 0; phase < 7; phase++) begin
-      for (int n = 0; n < 60; n++) begin
+      for (int n = 0; n < 150; n++) begin
         int dest = (n % 2 == 0) ? down_dest[(n / 2) % 6] : up_dest[(n / 2) % 8];
         packet_spec spec = new_packet(random_chance(30), random_range(58, 64));
         queue_packet(spec, dest, $sformatf("stall phase %0d packet %0d", phase, n));
@@ -1340,7 +1347,7 @@ module molokai_tb;
       $display("CHECK stall phase %0d: %0d cycles of s_axis_tready low, %0d ring reads", phase,
                input_stall_cycles - stalls_before, ring_accesses - reads_before);
       check(input_stall_cycles - stalls_before > 20, $sformatf("phase %0d did not stall the pipeline", phase));
-      check(ring_accesses - reads_before >= 2, $sformatf("phase %0d had no ring reads", phase));
+      check(ring_accesses - reads_before >= 4, $sformatf("phase %0d had too few ring reads", phase));
       idle_cycles(20);
     end
     check_counters("after the stall phases");
@@ -1432,6 +1439,35 @@ module molokai_tb;
     end
     $display("CHECK epoch flips: %0d packets had more than one allowed result", board.alternatives_seen - ambiguous_before);
     check(board.alternatives_seen > ambiguous_before, "no packet fell inside an epoch flip's window");
+
+    // Shadow writes in mid-traffic with epoch 0 active
+    // Short repaired packets read the active lists in most cycles, so each write meets a repair read.
+    check(board.model.epoch == 1'b0, "epoch 0 not active before the shadow writes");
+    for (int n = 0; n < 10; n++) begin
+      while (send_queue.size() < 200)
+        queue_packet(new_packet(1'b0, random_range(60, 64)), down_dest[send_queue.size() % 6], "shadow write packet",
+                     OUTCOME_REPAIRED);
+      idle_cycles(20);
+      set_shadow_sid(220 + n, n % 3, random_wide());
+      check(send_queue.size() > 0, $sformatf("traffic ended before shadow write %0d finished", n));
+      if (n % 2 == 0)
+        ring_read_check(TABLE_REPAIR, {2'd0, 2'(n % 3), 8'(220 + n)}, board.model.repair[1][220 + n][n % 3]);
+      else begin
+        // A result right behind the read, so that the read can finish inside it
+        frame = new(8'd0, OPCODE_READ, STATUS_NEW, {TABLE_REPAIR, 2'd0, 2'(n % 3), 8'(220 + n)}, random_wide());
+        second = new(8'd0, OPCODE_RESULT, STATUS_NEW, 16'(random_word()), random_wide());
+        frame.label = "shadow read";
+        second.label = "result behind a read";
+        ring_queue.push_back(frame);
+        send_frame(second);
+        check(frame.status() == STATUS_ACCEPTED, $sformatf("shadow read: status %0d", frame.status()));
+        if (second.status() == STATUS_DONE)
+          check(second.data() == board.model.repair[1][220 + n][n % 3], $sformatf("result behind a read: %s", second.describe()));
+        poll_result(frame.sent[1], second);
+        check(second.data() == board.model.repair[1][220 + n][n % 3], $sformatf("shadow read: %s", second.describe()));
+      end
+    end
+    wait_drain();
 
     // Protection and adjacency writes in mid-traffic
     for (int n = 0; n < 60; n++)
@@ -1724,6 +1760,8 @@ module molokai_tb;
 
     write_standard_tables();
     set_protection(dest, protection_entry(1'b1, 2, 60));
+    for (int slot = 0; slot < 3; slot++)
+      set_shadow_sid(230, slot, random_wide());
     send_stream(300, 10, 3);
     background_stop = 0;
     fork
@@ -1745,9 +1783,15 @@ module molokai_tb;
           // First access as soon as the ring runs: RESULT finds no request, then a read
           result = new(8'd0, OPCODE_RESULT, STATUS_NEW, 16'h0, random_wide());
           result.label = "result after ring reset";
-          send_frame(result);
+          ring_queue.push_back(result);
+          frame = new(8'd0, OPCODE_READ, STATUS_NEW, {TABLE_REPAIR, 2'd0, 2'(round % 3), 8'd230}, random_wide());
+          frame.label = "shadow read after ring reset";
+          quiet_time_results(frame, 2);
           check(result.first_word_ring == ring_reset_rise + RESET_EXIT, "first frame after ring reset not sent in the first cycle");
           check(result.status() == STATUS_NONE, $sformatf("result after ring reset: status %0d, expected NONE", result.status()));
+          poll_result(frame.sent[1], result);
+          check(result.status() == STATUS_DONE && result.data() == board.model.repair[!board.model.epoch][230][round % 3],
+                $sformatf("shadow read after ring reset: status %0d data %h", result.status(), result.data()));
           ring_read_check(TABLE_PROTECTION, 12'(up_dest[round]), {96'd0, board.model.protection[up_dest[round]]});
 
           // Ring reset with a write outstanding: performed at most once
@@ -1759,7 +1803,7 @@ module molokai_tb;
           ring_reset(RING_RESET_CYCLES, ring_cycle + round);
           frame = new(8'd0, OPCODE_READ, STATUS_NEW, {TABLE_PROTECTION, 12'(dest)}, random_wide());
           frame.label = "read after ring reset";
-          send_frame(frame);
+          quiet_time_results(frame, 3);
           check(frame.status() == STATUS_ACCEPTED, $sformatf("first request after ring reset: status %0d", frame.status()));
           poll_result({TABLE_PROTECTION, 12'(dest)}, result);
           check(result.status() == STATUS_DONE, "read after ring reset not DONE");
@@ -1774,6 +1818,31 @@ module molokai_tb;
       end
     join
     check_counters("after the ring resets");
+  endtask
+
+  // The first request after a ring reset reaches the core only after the quiet time, so RESULT
+  // frames sent right behind it, all inside that time, must read PENDING.
+  task automatic quiet_time_results(ring_frame request, int count);
+    ring_frame results [$];
+    ring_frame result;
+    longint    start = ring_reset_rise + RESET_EXIT;
+    ring_queue.push_back(request);
+    for (int n = 0; n < count; n++) begin
+      result = new(8'd0, OPCODE_RESULT, STATUS_NEW, 16'(random_word()), random_wide());
+      result.label = "result in the quiet time";
+      ring_queue.push_back(result);
+      results.push_back(result);
+    end
+    while (!result.complete && !result.lost)
+      @(posedge ring_clk);
+    check(!request.lost && request.status() == STATUS_ACCEPTED, $sformatf("first request after ring reset: %s", request.describe()));
+    foreach (results[n]) begin
+      check(!results[n].lost && results[n].first_word_ring < start + QUIET_CYCLES,
+            $sformatf("result %0d not sent inside the quiet time: ring cycle %0d, reset ended %0d", n, results[n].first_word_ring, start));
+      check(results[n].status() == STATUS_PENDING,
+            $sformatf("result %0d ring cycles after a ring reset: status %0d, expected PENDING", results[n].first_word_ring - start,
+                      results[n].status()));
+    end
   endtask
 
   // TEST: CROSSING
