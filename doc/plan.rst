@@ -688,10 +688,15 @@ take 11,938 um2:
      - 16.72 x 84
      - 8,427
 
-So the core is (10,000 + 11,938) / 0.54 = 40,626 um2, and at 1.25:1 it is
-about 225.45 um wide by 180.36 um tall (4,175 sites by 668 rows). The cell
-area is a first estimate. The outline is recomputed from the first synthesis
-and frozen at RTL freeze.
+So the core would be (10,000 + 11,938) / 0.54 = 40,626 um2, about 225.45 um
+wide by 180.36 um tall at 1.25:1. The first synthesis gave 7,451.6 um2 of
+cells (run R2), which made the core (7,451.6 + 11,938.1) / 0.54 = 35,907 um2.
+Held to 1.25:1 on the die with a 1.08 um margin and rounded to whole sites and
+rows, the frozen outline is a die of 214.326 x 171.450 um and a core of
+212.166 x 169.290 um (3,929 sites by 627 rows). The slot widths below are
+those of the first cut; the floorplan script derives the final ones from the
+macros' pins, and the frozen channels are 4.8 um (protection) and 7.9 um
+(repair).
 
 South macro strip
 -----------------
@@ -790,9 +795,12 @@ band over the macros on M5 and M7.
 Power
 =====
 
-The rails are on M1 and M2, and a mesh on M8 and M9 covers the whole core,
-macros included, with via stacks to the rails and to the macros' M4 supply
-pins. The M9 straps are the block's supply pins. Signals use M1 to M7 only.
+The rails are on M1 and M2. The M9 straps run in VDD and VSS pairs across the
+whole core, macros included, and are the block's supply pins. The M8 straps
+run along the cell rows and stop at the macros, where via stacks from M9 reach
+the macros' M4 supply pins directly; an M8 layer over the macros cost routing
+room in the macro channels and was left out. Signals use M2 to M7, and M1
+holds the cell pins and the rails.
 
 The static drop is limited to 2% of 0.63 V, 12.6 mV on each rail. The block is
 flat, so the whole budget is this level's own. The macro powers are
@@ -832,10 +840,10 @@ The repair block draws the most current, 28.6 mA, and the 256x32 macros the
 most per area (5.4 uA/um2 against 3.4 uA/um2 for the 256x128 macros). We share
 each rail's 12.6 mV equally between the mesh with its via stacks and the M1 and
 M2 rails. The rails' 6.3 mV sets the largest spacing of the via stacks over the
-densest cells, and the mesh's 6.3 mV sets the strap width and pitch. The
-logic's power comes from the first synthesis with the activity of
-``test=workload``. Until then the strap pitch is a first estimate, and the drop
-is measured at sign-off.
+densest cells, and the mesh's 6.3 mV sets the strap width and pitch. On
+the workload's activity the block draws 98.2 mW at the typical corner, 71.9 mW
+of it in the macros by their Liberty power and the figures above, and the
+static drop at the slow corner is 0.57% (3.6 mV) on the worse rail (run R4).
 
 Late change
 ===========
@@ -850,24 +858,30 @@ placements stay.
 Figures and their runs
 ======================
 
-No run has been made yet. Every figure above is derived here and is a first
-estimate until the run named below replaces it.
+The figures above that runs have since measured:
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 30 30
 
    * - figure
-     - run that gives it
+     - measured
+     - run
    * - first-beat latency of 13 cycles
-     - ``test=workload`` (``latency_cycles``)
+     - 13 cycles
+     - R4, ``test=workload`` (``latency_cycles``)
    * - ingress rate of about 487 Gb/s
-     - ``test=workload`` (``ingress_gbps``)
+     - 487.8 Gb/s
+     - R4, ``test=workload`` (``ingress_gbps``)
    * - grown packets before the first stall, no idle output at the chosen depth
+     - output busy through every burst at depth 4
      - ``test=backpressure``
    * - cell area, ``SKID_DEPTH``, outline
-     - first synthesis
+     - 7,451.6 um2, depth 4, die 214.326 x 171.450 um
+     - R1 and R2
    * - SRAM data-cycle margin, input hold buffers
-     - fast-corner hold of the first full pass (SRAM figures stay estimates)
+     - hold +5.9 ps at FF, about 9,800 hold cells (SRAM figures stay estimates)
+     - R4
    * - logic power and IR drop
-     - first synthesis with the workload's activity, then sign-off
+     - 98.2 mW, 0.57% at SS
+     - R4
