@@ -72,6 +72,17 @@ iterations, and area is standard-cell area in um2 (macros add 11,938 um2).
      - 0
      - 9,746.3
 
+   * - R6
+     - 96c0c7f
+     - clean ``make signoff``, PASS
+     - 60,941
+     - +92.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 9,746.3
+
 ``signoff.csv`` holds R4's figures as the sign-off command's ``--record`` option wrote them.
 
 Records
@@ -85,3 +96,4 @@ Records
    rtl_freeze
    r4_signoff_pass
    r5_clean_signoff
+   r6_final_signoff

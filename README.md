@@ -16,7 +16,9 @@ The specification is [doc/plan.rst](doc/plan.rst), what the ports and registers 
 ## Targets and results
 
 Figures are sign-off's, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and extracted parasitics unless
-noted. Each names the commit and the run in [runs/](runs/index.rst) that made it. R4 is the sign-off run.
+noted. Each names the commit and the run in [runs/](runs/index.rst) that made it. R4 was the first sign-off
+pass; R6, `make signoff` from a clean checkout of commit 96c0c7f, passed again with every main figure
+unchanged.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -39,15 +41,20 @@ views only, so every path through them is an estimate.
 
 ## Status
 
-Done: the specification, reference model, RTL and testbench; constraints for both modes; the flow from
-synthesis through scan, placement, clock tree and routing to GDS and the hand-off views; the first full
-sign-off, which passed (R4); RTL and outline freeze at commit c019f0a (runs/rtl_freeze.rst); the cases of
-the second review of the plan, each in doc/design_review.rst with the run that covers it.
+Signed off: `make signoff` from a clean checkout of commit 96c0c7f gave SIGNOFF PASS (29 checks) and every
+own check passed (run R6). The figures above come from R4 (commit 93f35dd) and are reproduced exactly by
+R5 and R6.
 
-Open: five control mutants survive (the bars are met), and better tests for them are being written; the
-placed cell count is 22% above the plan's estimate because of hold padding; the plan's M8 mesh over the
-macros was not built (doc/integration.rst says why); the late change that marks packets for punt has not
-been started. The figures above come from commit 93f35dd.
+Done: the specification, reference model, RTL and testbench; constraints for both modes; the flow from
+synthesis through scan, placement, clock tree and routing to GDS and the hand-off views; the full sign-off;
+RTL and outline freeze at commit c019f0a (runs/rtl_freeze.rst); the cases of the second review of the
+plan, each in doc/design_review.rst with the run that covers it.
+
+Open, in [signoff/pending](signoff/pending): two control mutants survive that change nothing at the
+ports; the placed cell count is 22% above the plan's estimate of about 50,000, mostly hold padding; the
+locked limits plan 100,000 cells against the requirements' 50,000. The plan's M8 mesh over the macros was
+not built (doc/integration.rst says why), and the late change that marks packets for punt has not been
+started.
 
 ## Building and testing
 
