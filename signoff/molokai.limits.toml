@@ -87,3 +87,10 @@ min = 400
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# OUTLINE
+# Fixed at RTL freeze: 54% starting utilization at 1.25:1, die 214.326 x 171.450 um.
+[[goal]]
+figure = "die_area_um2"
+min = 36740
+max = 36750
