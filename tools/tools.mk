@@ -22,9 +22,9 @@ SYNTH_TOOL := gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 SYNTH_SCRIPT := tools/synth.tcl
 
-# $(call synthesize,OUT_DIR): netlist OUT_DIR/$(TOP).v, stages for the equivalence check, reports, log.
+# $(call synthesize,OUT_DIR[,FILE_LIST]): netlist OUT_DIR/$(TOP).v, stages for the equivalence check, reports, log.
 synthesize = env TOP=$(TOP) SYNTH_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-    MACROS="$(MACROS)" RTL_LIST=$(RTL_LIST) SKID_DEPTH=$(SKID_DEPTH) SDC=$(SDC) \
+    MACROS="$(MACROS)" RTL_LIST=$(or $(2),$(RTL_LIST)) SKID_DEPTH=$(SKID_DEPTH) SDC=$(SDC) \
     $(SYNTH_TOOL) --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
 
 # EQUIVALENCE
@@ -32,11 +32,11 @@ EQUIV_TOOL := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
 EQUIV_JOB := tools/equivalence.yaml
 
-# $(call reference,OUT_DIR[,PORTS]): the RTL as the golden design, OUT_DIR/ref.v with its boxes and findings;
-# PORTS are outputs that the netlist lacks (the scan outputs, once chains are stitched).
+# $(call reference,OUT_DIR[,PORTS[,FILE_LIST]]): the RTL as the golden design, OUT_DIR/ref.v with its boxes and
+# findings; PORTS are outputs that the netlist lacks (the scan outputs, once chains are stitched).
 reference = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(if $(SKID_DEPTH),-G SKID_DEPTH=$(SKID_DEPTH)) \
     $(addprefix --remove-port ,$(2)) \
-    --threads $(THREADS) -o $(1)/ref.v --findings $(1)/findings.txt -f $(RTL_LIST) > $(1)/ref.log 2>&1
+    --threads $(THREADS) -o $(1)/ref.v --findings $(1)/findings.txt -f $(or $(3),$(RTL_LIST)) > $(1)/ref.log 2>&1
 
 # $(call equivalence,WORK_DIR,CHECK_DIR,NETLIST_DIR): CHECK_DIR holds the reference and gets the job, its report
 # and log. The checker refuses paths through a link and inputs in its own folder, so it runs in the real WORK_DIR
