@@ -42,8 +42,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# scan_en selects the scan path of every scan flop and opens every clock gate: 0 in functional mode, 1 in shift.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# scan_en selects the scan path of every scan flop and opens every clock gate. It is held at 0 in functional
+# mode. In shift it is a timed input, since the tester changes it between the last shift and the capture.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORT DRIVERS AND LOADS
 # Timing views for the top are written without the drivers, which the top's own cells replace and which
@@ -111,6 +114,18 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring -max [dict get $budget ring_scan] [get_ports {scan_in[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -max [dict get $budget ring_scan] [get_ports {scan_out[15]}]
+
+# SCAN ENABLE (shift)
+# scan_en reaches the scan flops and clock gates of both clocks, so it is timed against each. A change made
+# for one domain is not seen by the other within the crossing bound, so those two pairings are false paths.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+    set_input_delay {*}$core -max [dict get $budget core_scan] [get_ports scan_en]
+    set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring -max [dict get $budget ring_scan] -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # RESETS
 # Each reset pin gets a zero arrival at its own clock only so that the bound below has a start point.
