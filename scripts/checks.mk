@@ -20,7 +20,7 @@ CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(CELL_MODEL_DIR)/asap7sc7p5t
     $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODEL_DIR)/empty.v
 MACRO_MODELS := $(foreach macro,$(MACROS),tb/macros/$(macro).v)
 
-.PHONY: checks check_scan_shift check_four_state check_vt_share check_utilization check_clock_tree
+.PHONY: checks check_scan_shift check_four_state check_vt_share check_utilization check_clock_tree hold_cells
 checks: check_scan_shift check_four_state check_vt_share check_utilization check_clock_tree
 
 # SCAN SHIFT
@@ -77,3 +77,35 @@ check_clock_tree:
 	@if grep -q -- '-clock_path' $(SDC); then \
 	    ($(call clock_session,fast,func)) && ($(call clock_session,slow,shift)) && ($(call clock_session,fast,shift)); \
 	fi
+
+# SCAN ENABLE ARRIVALS
+# A report, not a check: sign-off times the SE pins in shift mode. It gives the latest arrival at the scan
+# flops and at the clock gates for the records.
+SCAN_ENABLE_DIR = $(CHECKS_DIR)/scan_enable
+SCAN_ENABLE_SPEF = $(LAYOUT_DIR)/views/$(TOP)_$(1).spef
+
+# $(call scan_enable_session,CORNER)
+scan_enable_session = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_BUILD=$(SCAN_ENABLE_DIR) FLOW_SDC=$(SDC) \
+    MOLOKAI_MODE=shift CHECK_CORNER=$(1) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(call SCAN_ENABLE_SPEF,$(1)) \
+    CHECK_OUT=$(SCAN_ENABLE_DIR) $(PNR_RUN) -log $(SCAN_ENABLE_DIR)/$(1).log scripts/scan_enable.tcl \
+    > $(SCAN_ENABLE_DIR)/$(1).out 2>&1; status=$$?; grep -E '^SCAN ENABLE|Error' $(SCAN_ENABLE_DIR)/$(1).out; exit $$status
+
+.PHONY: scan_enable_report
+scan_enable_report:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	$(call scan_enable_session,slow)
+	$(call scan_enable_session,fast)
+
+# HOLD CELLS BY ENDPOINT
+# A measurement, not a check: the routed layout at the fast corner in functional mode, with its own SPEF.
+HOLD_CELLS_DIR = $(CHECKS_DIR)/hold_cells
+HOLD_CELLS_DB ?= $(LAYOUT_DIR)/final.odb
+HOLD_CELLS_SPEF ?= $(LAYOUT_DIR)/views/$(TOP)_fast.spef
+
+hold_cells:
+	@mkdir -p $(HOLD_CELLS_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_BUILD=$(HOLD_CELLS_DIR) FLOW_SDC=$(SDC) MOLOKAI_MODE=func \
+	    CHECK_DB=$(HOLD_CELLS_DB) CHECK_SPEF=$(HOLD_CELLS_SPEF) HOLD_DIR=$(HOLD_CELLS_DIR) \
+	    $(PNR_RUN) -log $(HOLD_CELLS_DIR)/hold_cells.log scripts/hold_cells.tcl > $(HOLD_CELLS_DIR)/hold_cells.out 2>&1; \
+	    status=$$?; grep -E 'Error' $(HOLD_CELLS_DIR)/hold_cells.out; exit $$status
+	@cat $(HOLD_CELLS_DIR)/summary.txt
