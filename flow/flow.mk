@@ -73,7 +73,7 @@ $(GLOBAL_ROUTE_STAMP): $(CTS_STAMP) FORCE
 	    $(LAYOUT_DIR)/7_global_route.odb $(LAYOUT_DIR)/7_global_route.def,$(call layout,global_route))
 
 $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP) FORCE
-	$(call stage,$(LAYOUT_DIR)/7_global_route.odb flow/route.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	$(call stage,$(LAYOUT_DIR)/7_global_route.odb flow/route.tcl flow/routed_summary.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
 	    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/reports/routed_summary.txt,\
 	    $(call layout,route))
 
@@ -81,18 +81,22 @@ $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP) FORCE
 # Parasitics, a timing view for each corner, the abstract and the constraints as read. The SDC leaves its
 # port drivers out (MOLOKAI_VIEWS), and each corner has a session of its own.
 VIEWS_STAMP := $(LAYOUT_DIR)/views/inputs.sha
-VIEW_FILES := $(addprefix $(LAYOUT_DIR)/views/$(TOP),.lef .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 
-view = $(LAYOUT_ENV) MOLOKAI_VIEWS=1 VIEW_CORNER=$(1) TOP_NAME=$(TOP) \
-    $(PNR_RUN) -log $(LAYOUT_DIR)/views/$(1).log flow/views.tcl > $(LAYOUT_DIR)/views/$(1).out 2>&1 \
-    || { tail -20 $(LAYOUT_DIR)/views/$(1).out; exit 1; }
+# $(call view,CORNER,LAYOUT_DIR[,MODE]): one session; a mode other than func writes its constraints alone.
+view = $(LAYOUT_ENV) FLOW_BUILD=$(2) MOLOKAI_VIEWS=1 VIEW_CORNER=$(1) TOP_NAME=$(TOP) $(if $(3),MOLOKAI_MODE=$(3)) \
+    $(PNR_RUN) -log $(2)/views/$(1)$(3).log flow/views.tcl > $(2)/views/$(1)$(3).out 2>&1 \
+    || { tail -20 $(2)/views/$(1)$(3).out; exit 1; }
+
+# $(call views,LAYOUT_DIR)
+views = mkdir -p $(1)/views && $(call view,slow,$(1)) && $(call view,fast,$(1)) && $(call view,slow,$(1),shift)
+view_files = $(addprefix $(1)/views/$(TOP),.v .lef _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 
 .PHONY: views
 views: $(VIEWS_STAMP)
 
 $(VIEWS_STAMP): $(ROUTE_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
-	    $(VIEW_FILES),$(call view,slow) && $(call view,fast))
+	    $(call view_files,$(LAYOUT_DIR)),$(call views,$(LAYOUT_DIR)))
 
 # PICTURE
 # The router draws none, so OpenROAD renders the placed DEF without a display.
@@ -108,13 +112,15 @@ $(IMAGE_STAMP): $(PLACE_STAMP) FORCE
 ROUTE_IMAGE_FILE := $(LAYOUT_DIR)/reports/routed.png
 ROUTE_IMAGE_WIDTH := 800
 
+# $(call route_picture,LAYOUT_DIR)
+route_picture = rm -f $(1)/reports/routed.png && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+    IMAGE_DEF=$(abspath $(1)/final.def) IMAGE_FILE=$(abspath $(1)/reports/routed.png) IMAGE_WIDTH=$(ROUTE_IMAGE_WIDTH) \
+    timeout 600 $(IMAGE_TOOL) -gui -no_splash flow/route_image.tcl > $(1)/route_image/route_image.log 2>&1 \
+    && test -s $(1)/reports/routed.png
+
 $(ROUTE_IMAGE_STAMP): $(ROUTE_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/final.def flow/route_image.tcl,$(shell $(IMAGE_TOOL) -version 2>/dev/null) $(ROUTE_IMAGE_WIDTH),\
-	    $(ROUTE_IMAGE_FILE),\
-	    rm -f $(ROUTE_IMAGE_FILE) && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-	    IMAGE_DEF=$(abspath $(LAYOUT_DIR)/final.def) IMAGE_FILE=$(abspath $(ROUTE_IMAGE_FILE)) IMAGE_WIDTH=$(ROUTE_IMAGE_WIDTH) \
-	    timeout 600 $(IMAGE_TOOL) -gui -no_splash flow/route_image.tcl > $(LAYOUT_DIR)/route_image/route_image.log 2>&1 \
-	    && test -s $(ROUTE_IMAGE_FILE))
+	    $(ROUTE_IMAGE_FILE),$(call route_picture,$(LAYOUT_DIR)))
 
 # GDS
 # KLayout streams the routed DEF with the kit's cell layouts, which stay instances, through the flow's own
@@ -127,16 +133,18 @@ GDS_LEFS := $(filter %.lef,$(KIT_FILES))
 CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_EMPTY := fakeram.*
 
+# $(call gds_merge,LAYOUT_DIR)
+gds_merge = rm -f $(1)/final.gds && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(1) \
+    && env GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(GDS_TOOL) -zz -rd design_name=$(TOP) \
+    -rd in_def=$$(realpath $(1)/final.def) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+    -rd out_file=$(abspath $(1)/final.gds) -rd tech_file=$(abspath $(1)/klayout.lyt) -rd layer_map="" \
+    -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds/gds.log 2>&1 && test -s $(1)/final.gds \
+    || { tail -20 $(1)/gds/gds.log; exit 1; }
+
 $(GDS_STAMP): $(ROUTE_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/final.def $(CELL_GDS) $(GDS_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt,\
-	    $(shell $(GDS_TOOL) -v 2>/dev/null) $(GDS_EMPTY),$(GDS_FILE),\
-	    rm -f $(GDS_FILE) && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(GDS_TECH) --lef-files $(GDS_LEFS) --reference-dir $(LAYOUT_DIR) \
-	    && env GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(GDS_TOOL) -zz -rd design_name=$(TOP) \
-	    -rd in_def=$$(realpath $(LAYOUT_DIR)/final.def) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	    -rd out_file=$(abspath $(GDS_FILE)) -rd tech_file=$(abspath $(GDS_TECH)) -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/gds/gds.log 2>&1 && test -s $(GDS_FILE) \
-	    || { tail -20 $(LAYOUT_DIR)/gds/gds.log; exit 1; })
+	    $(shell $(GDS_TOOL) -v 2>/dev/null) $(GDS_EMPTY),$(GDS_FILE),$(call gds_merge,$(LAYOUT_DIR)))
 
 # FLOORPLAN AND SCAN TARGETS
 check_floorplan: $(PLACE_STAMP)
