@@ -95,6 +95,9 @@ $(EQUIV_PLACED_DIR)/inputs.sha: $(PLACED_NETLIST_DIR)/inputs.sha FORCE
 # PROJECT CHECKS
 include scripts/checks.mk
 
+# LATE CHANGE
+include eco/eco.mk
+
 # MODEL SELF-CHECK
 MODEL_DIR := $(BUILD)/model
 
