@@ -43,8 +43,9 @@ repair_timing -hold -hold_margin $hold_margin
 # SCAN ENABLE
 # Case analysis kept scan_en out of the port buffers. In shift mode its pin may change at the mean clock
 # arrival, and the SE pins beside the pin would see that ahead of their own clock edge. A port buffer and one
-# delay cell at the root of its tree delay every SE pin alike. Hold repair under the shift constraints did the
-# same job with two thousand cells, most of them on paths that the functional repair had already met.
+# delay cell at the root of its tree delay every SE pin alike, and a buffer after the delay cell drives the
+# tree. Hold repair under the shift constraints did the same job with two thousand cells, most of them on
+# paths that the functional repair had already met.
 set block [ord::get_db_block]
 insert_buffer -net $scan_enable_port -buffer_cell $port_buffer -buffer_name ${scan_enable_port}_port \
   -net_name ${scan_enable_port}_port
@@ -52,6 +53,13 @@ set scan_port_load [lindex [[[$block findBTerm $scan_enable_port] getNet] getITe
 set scan_root_net [[[$scan_port_load getInst] findITerm Y] getNet]
 insert_buffer -net [$scan_root_net getName] -buffer_cell $scan_enable_delay_cell -buffer_name ${scan_enable_port}_delay \
   -net_name ${scan_enable_port}_delayed
+foreach inst [$block getInsts] {
+  if {[string match ${scan_enable_port}_delay* [$inst getName]]} {
+    set scan_delay $inst
+  }
+}
+insert_buffer -net [[[$scan_delay findITerm Y] getNet] getName] -buffer_cell $scan_enable_root_buffer \
+  -buffer_name ${scan_enable_port}_root -net_name ${scan_enable_port}_root
 set_dont_use $hold_cells
 
 # Repaired cells are legalized and their nets routed again.

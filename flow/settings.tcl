@@ -148,6 +148,7 @@ set slew_margin  10   ;# percent of each limit
 set cap_margin   10   ;# percent of each limit
 set hold_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set scan_enable_delay_cell HB4xp67_ASAP7_75t_R   ;# at the root of the scan enable tree
+set scan_enable_root_buffer BUFx4_ASAP7_75t_R   ;# drives the tree after the delay cell
 
 # ROUTING
 set route_layer_adjustment 0.25
