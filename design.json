@@ -67,7 +67,8 @@
       "+test=events",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=back_to_back"
     ]
   },
   "spec": "doc/plan.rst",

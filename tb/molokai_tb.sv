@@ -140,6 +140,7 @@ module molokai_tb;
   real          core_reset_rise_ns;
   longint       fail_ready_rise;
   longint       first_event_after_reset;
+  longint       first_beat_after_reset;
   bit           checks_enabled;
   bit           outputs_judged;             // the first reset has acted on m_axis
 
@@ -229,6 +230,7 @@ module molokai_tb;
       core_reset_rise_ns = $realtime;
       fail_ready_rise = -1;
       first_event_after_reset = -1;
+      first_beat_after_reset = -1;
       core_release();
     end
 
@@ -373,6 +375,8 @@ module molokai_tb;
         input_record.data.push_back(s_axis_tdata[8 * b +: 8]);
       if (first_accept_cycle < 0)
         first_accept_cycle = core_cycle;
+      if (first_beat_after_reset < 0 && core_reset_rise >= 0)
+        first_beat_after_reset = core_cycle;
       last_accept_cycle = core_cycle;
       accepted_bytes += count;
       accepted_beats++;
@@ -1972,6 +1976,193 @@ module molokai_tb;
     board.model.protection[frame.sent[1][10:0]] = result.data();
   endtask
 
+  // TEST: BACK TO BACK
+  task automatic test_back_to_back();
+    int read_dest = 256 * 2 + 40;
+    int other_dest = 256 * 5 + 41;
+
+    // Small tables: one list of two SIDs behind a down primary
+    set_epoch(1'b0);
+    write_list(1, 2, 8'h11);
+    set_epoch(1'b1);
+    set_adjacency(8'h11, adjacency_entry(1'b1, 301));
+    set_protection(read_dest, protection_entry(1'b1, 1, 100));
+    set_protection(other_dest, protection_entry(1'b1, 1, 20));
+
+    // Shadow repair entries: each slot written, then read at once
+    for (int slot = 0; slot < 3; slot++) begin
+      set_shadow_sid(40, slot, random_wide());
+      set_shadow_sid(41, slot, random_wide());
+    end
+    for (int slot = 0; slot < 3; slot++)
+      shadow_write_then_read(40, slot, 41, slot == 1);
+
+    // Ring read and packets at the end of a core reset, over the node's view of the release
+    release_first_access(read_dest, other_dest, RESET_CYCLES, 0.0);
+    release_first_access(read_dest, other_dest, RESET_CYCLES, 5.0);
+    release_first_access(read_dest, other_dest, RESET_CYCLES, 10.0);
+    release_first_access(read_dest, other_dest, 100, -15.0);
+    release_first_access(read_dest, other_dest, 100, 20.0);
+    check_counters("after the last release");
+  endtask
+
+  // A READ with a RESULT right behind it, sent at once behind `ahead`. A BUSY read is sent again until one is ACCEPTED.
+  task automatic read_behind(ring_frame ahead, bit [15:0] address, bit [127:0] expected, string name);
+    ring_frame request;
+    ring_frame result;
+    int        attempts = 0;
+    do begin
+      request = new(8'd0, OPCODE_READ, STATUS_NEW, address, random_wide());
+      request.label = name;
+      ring_queue.push_back(request);
+      result = new(8'd0, OPCODE_RESULT, STATUS_NEW, 16'(random_word()), random_wide());
+      result.label = {"result behind ", name};
+      send_frame(result);
+      attempts++;
+      check(request.status() inside {STATUS_ACCEPTED, STATUS_BUSY}, $sformatf("%s: status %0d", name, request.status()));
+      if (request.status() == STATUS_BUSY) begin
+        check(ahead != null, $sformatf("%s: BUSY with nothing outstanding", name));
+        if (result.status() == STATUS_DONE)
+          check(result.received[1] == ahead.sent[1] && result.data() == 0,
+                $sformatf("%s: result of the request ahead %s", name, result.describe()));
+        else
+          check(result.status() == STATUS_PENDING, $sformatf("%s: result of the request ahead %s", name, result.describe()));
+      end
+    end while (request.status() == STATUS_BUSY && attempts < 20);
+    check(request.status() == STATUS_ACCEPTED, $sformatf("%s never accepted: %s", name, request.describe()));
+    if (request.status() != STATUS_ACCEPTED)
+      return;
+    ring_accesses++;
+    if (ahead != null)
+      $display("CHECK %s: accepted at attempt %0d", name, attempts);
+
+    // The result right behind the read is PENDING, or already DONE with the entry
+    if (result.status() == STATUS_DONE) begin
+      check(result.received[1] == address, $sformatf("%s: result names %h", name, result.received[1]));
+      check(result.data() == expected, $sformatf("%s: result behind the read %h, expected %h", name, result.data(), expected));
+    end else
+      check(result.status() == STATUS_PENDING, $sformatf("%s: result behind the read %s", name, result.describe()));
+    poll_result(address, result);
+    check(result.status() == STATUS_DONE, $sformatf("%s finished with status %0d", name, result.status()));
+    check(result.data() == expected, $sformatf("%s returned %h, expected %h", name, result.data(), expected));
+  endtask
+
+  // Shadow-epoch write, then reads of the same entry, the next slot and the same slot of another list
+  task automatic shadow_write_then_read(int list, int slot, int other_list, bit wait_for_done);
+    bit         shadow = !board.model.epoch;
+    int         next_slot = (slot + 1) % 3;
+    bit [15:0]  address = {TABLE_REPAIR, 2'd0, 2'(slot), 8'(list)};
+    bit [127:0] value = random_wide();
+    ring_frame  write;
+    ring_frame  result;
+
+    write = new(8'd0, OPCODE_WRITE, STATUS_NEW, address, value);
+    write.label = "shadow write";
+    board.model.repair[shadow][list][slot] = value;
+    if (wait_for_done) begin
+      // RESULT frames straight behind the write until it is DONE; a write's result never carries data
+      ring_queue.push_back(write);
+      result = new(8'd0, OPCODE_RESULT, STATUS_NEW, 16'(random_word()), random_wide());
+      result.label = "result behind a write";
+      send_frame(result);
+      check(write.status() == STATUS_ACCEPTED, $sformatf("shadow write: %s", write.describe()));
+      ring_accesses++;
+      for (int polls = 0; polls < 40 && result.status() == STATUS_PENDING; polls++) begin
+        result = new(8'd0, OPCODE_RESULT, STATUS_NEW, 16'(random_word()), random_wide());
+        result.label = "result behind a write";
+        send_frame(result);
+      end
+      check(result.status() == STATUS_DONE, $sformatf("shadow write finished: %s", result.describe()));
+      check(result.received[1] == address, $sformatf("result of a shadow write names %h", result.received[1]));
+      check(result.data() == 0, $sformatf("result of a shadow write carries %h", result.data()));
+      read_behind(null, address, value, "read after a shadow write's DONE");
+    end else begin
+      ring_queue.push_back(write);
+      read_behind(write, address, value, "read behind a shadow write");
+      check(write.status() == STATUS_ACCEPTED, $sformatf("shadow write: %s", write.describe()));
+    end
+
+    read_behind(null, {TABLE_REPAIR, 2'd0, 2'(next_slot), 8'(list)}, board.model.repair[shadow][list][next_slot],
+                "read of the next slot");
+    read_behind(null, {TABLE_REPAIR, 2'd0, 2'(slot), 8'(other_list)}, board.model.repair[shadow][other_list][slot],
+                "read of another list");
+  endtask
+
+  // A core reset with a protection read sent to arrive `offset_ns` from the release, and packets and an event
+  // waiting at the ports.
+  task automatic release_first_access(int read_dest, int other_dest, int cycles, real offset_ns);
+    bit [15:0]  address = {TABLE_PROTECTION, 12'(read_dest)};
+    bit [127:0] expected = {96'd0, board.model.protection[read_dest]};
+    real        rise_ns;
+    real        seen_ns;
+    longint     rise_cycle;
+    ring_frame  frame;
+    ring_frame  result;
+    int         attempts = 0;
+
+    wait_drain();
+    core_reset_start(cycles);
+    while (rst_n !== 1'b0)
+      @(posedge clk);
+    rise_ns = core_reset_fall_ns + core_reset_length * period_ns;
+    rise_cycle = core_reset_fall + core_reset_length;
+
+    // Waiting at the ports before the release, once the ports are closed
+    idle_cycles(RESET_EXIT + 2);
+    queue_event(100, 1'b0);
+    queue_packet(new_packet(1'b0, 230), read_dest, "first after release", OUTCOME_REPAIRED);
+    queue_packet(new_packet(1'b1, 90), other_dest, "second after release", OUTCOME_PRIMARY);
+    for (int n = 0; n < 4; n++)
+      queue_packet(mixed_packet(64, 300), (n % 2) ? read_dest : other_dest, $sformatf("after release %0d", n));
+
+    // Protection reads from just before the release until one is ACCEPTED
+    forever begin
+      frame = new(8'd0, OPCODE_READ, STATUS_NEW, address, random_wide());
+      frame.label = "protection read at release";
+      if (attempts == 0)
+        frame.not_before_ns = rise_ns + offset_ns;
+      ring_queue.push_back(frame);
+      result = new(8'd0, OPCODE_RESULT, STATUS_NEW, 16'(random_word()), random_wide());
+      result.label = "result behind a read at release";
+      send_frame(result);
+      attempts++;
+
+      // The node took word 0 two ring cycles before it came back.
+      seen_ns = frame.status_time - 2.0 * ring_period_ns;
+      check(frame.status() inside {STATUS_ACCEPTED, STATUS_CORE_RESET}, $sformatf("read at release: %s", frame.describe()));
+      if (seen_ns >= core_reset_fall_ns + 30.0 && seen_ns < rise_ns)
+        check(frame.status() == STATUS_CORE_RESET, $sformatf("read %0.1f ns before the release not refused: %s",
+                                                           rise_ns - seen_ns, frame.describe()));
+      if (frame.status() == STATUS_CORE_RESET)
+        check(seen_ns <= rise_ns + CORE_RESET_SEEN_NS, $sformatf("CORE_RESET %0.1f ns after the release", seen_ns - rise_ns));
+      check(result.status() inside {STATUS_PENDING, STATUS_DONE, STATUS_FAILED},
+            $sformatf("result behind a read at release: %s", result.describe()));
+      if (frame.status() != STATUS_CORE_RESET || attempts >= 20)
+        break;
+    end
+    check(frame.status() == STATUS_ACCEPTED, $sformatf("read at release never accepted: %s", frame.describe()));
+    $display("CHECK read at release %0.1f ns: accepted at attempt %0d, word 0 taken %0.1f ns after rst_n rose",
+             offset_ns, attempts, seen_ns - rise_ns);
+    if (frame.status() == STATUS_ACCEPTED) begin
+      ring_accesses++;
+      if (result.status() == STATUS_DONE)
+        check(result.data() == expected, $sformatf("result behind the read at release %h, expected %h", result.data(), expected));
+      poll_result(address, result);
+      check(result.status() == STATUS_DONE && result.data() == expected,
+            $sformatf("read at release %0.1f ns: status %0d data %h, expected DONE %h", offset_ns, result.status(),
+                      result.data(), expected));
+    end
+
+    // The first beat and the event are taken at edge 4 of the release.
+    wait_drain();
+    check(first_beat_after_reset == rise_cycle + RESET_EXIT,
+          $sformatf("first beat after the release taken %0d cycles after rst_n rose", first_beat_after_reset - rise_cycle));
+    check(fail_ready_rise == rise_cycle + RESET_EXIT,
+          $sformatf("fail_ready rose %0d cycles after rst_n", fail_ready_rise - rise_cycle));
+    check(first_event_after_reset == rise_cycle + RESET_EXIT,
+          $sformatf("first event after the release taken %0d cycles after rst_n rose", first_event_after_reset - rise_cycle));
+  endtask
+
   // START
   // Inputs idle and both resets asserted from time zero; the crossing run starts from random inputs instead.
   task automatic start_up(bit random_start);
@@ -2087,6 +2278,7 @@ module molokai_tb;
     core_reset_rise_ns = 0.0;
     fail_ready_rise = -1;
     first_event_after_reset = -1;
+    first_beat_after_reset = -1;
     checks_enabled = 0;
     outputs_judged = 0;
     ring_cycle = 0;
@@ -2129,6 +2321,7 @@ module molokai_tb;
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
       "crossing":     test_crossing();
+      "back_to_back": test_back_to_back();
       default:        report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
