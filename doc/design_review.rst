@@ -181,3 +181,131 @@ the testbench run or flow run that covers it. No run has been made yet.
      - ``rst_n`` also makes the classifier and the traffic manager abandon
        partial packets, and the first beat after the reset starts a packet.
      - ``test=core_reset``
+
+Late change
+===========
+
+The specification of the late change (*Molokai-SRH ports and registers*,
+section Punt in the ECO database, and *Molokai-SRH specification*, section
+Late change) was reviewed in the same way, from the requirements and the two
+documents. Findings P1 to P8 are fixed in those documents, and P3 and P4 in
+the ECO script as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The ports document gave ``SKID_DEPTH`` a default of 8, and the plan
+       said 8 in the RTL and 5 grown packets at that depth, while the RTL and
+       both databases use 4. A testbench written from them expects 5 grown
+       packets back to back before the first stall and 11 new ECO flops. The
+       design stalls after 2 from an empty skid and the ECO adds 7.
+     - moderate
+     - The default, 4, is given once, in the ports document, as the depth of
+       both databases. The plan drops the figures at 8 and derives the
+       counts at 4: one grown packet in a steady stream and two from an
+       empty skid before the first stall.
+     - ``test=backpressure`` (output busy and input stalled at depth 4, the
+       cycle of the first ``s_axis_tready`` drop not checked), the added
+       flops in the ECO run record
+   * - P2
+     - Three single-beat grown packets are taken in cycles 0 to 2, PRIMARY
+       one-beat packets in 3 to 6, and a rule-6 packet X at c0 = 7, with
+       ``m_axis_tready`` high, ``ingress`` empty and no bubble. The growth
+       stall moves X's recheck to c0 + 9, so a down event taken at c0 + 6 is
+       seen and X is PUNTED, where the table under the old meaning of
+       nothing stalls gave REPAIRED. The rule for stalled packets had no
+       upper bound.
+     - moderate
+     - The rule is stated in what the ports show. With u the first cycle X's
+       first beat is offered on ``m_axis``, the recheck lies from c0 + 8 to
+       u - 5, an event taken at c0 + 5 or earlier is seen, one taken at
+       u - 7 or later is not, and the order is free in between. Nothing
+       stalls now means u = c0 + 13, where the table holds. The bounds agree
+       with the pipeline table (recheck in stage 8, beat on ``m_axis`` in
+       stage 13, an event seen from three cycles after it is taken).
+     - ``test=punt`` (event from c0 + 3 to c0 + 7 with u = c0 + 13). No test
+       moves the recheck with stalls, so the bounds and the free window are
+       not tested.
+   * - P3
+     - The ECO copied the new registers from the patched netlist, but flops
+       become scan flops and join chains only in later steps of the frozen
+       flow. The 7 new flops, among them the head bit that drives
+       ``m_axis_tuser[10:9]``, would enter the ECO database on no chain and
+       miss full scan.
+     - serious
+     - The ECO script creates each new register as its scan twin
+       (``SDFHx1``), takes its scan enable from the nearest frozen scan flop
+       on the same clock net and splices it into that flop's chain just
+       ahead of it.
+     - the ECO sign-off's scan shift check on the ECO layout
+   * - P4
+     - The free area beside the adjacency macro gets no new bit, because the
+       punt flag is the frozen recheck register. The new flops go to the
+       rewrite region and the egress column, which have no reserved room,
+       and the plan had no step for fill, clocks or hold. A skid bit
+       legalized far from its group would stretch the head's gated clock
+       and the port registers would no longer line up.
+     - moderate
+     - The plan states what is built: fill taken out and put back, each new
+       cell started at the centre of its neighbours and legalized with every
+       frozen cell locked, new flops on the clock net of a frozen register
+       of the same gate (no new gate or tree buffer), and timing repair only
+       on nets that reach a new cell. The cells land beside the recheck
+       register, in the realigner and in the egress column. The free area is
+       left as it is, since nothing of the change needed it.
+     - ECO run record, placement. No check bounds a new flop's distance from
+       its group.
+   * - P5
+     - The plan's Rewrite section said that only REPAIRED packets are
+       rewritten, and Truncated packets spoke of REPAIRED packets only. A
+       model built from them sends a punted packet out unchanged, with no
+       growth and no truncated count.
+     - minor
+     - Both sections now say REPAIRED, and in the ECO database PUNTED.
+     - ``test=punt`` (punted packets of every class and three punted
+       truncated ones against the model, counters after each phase)
+   * - P6
+     - Counters 2 and 4 both read 100, and 10 punted packets pass between the
+       ring read of counter 2 and that of counter 4, which then reads 110.
+       The relations among the counters did not hold among values read
+       during traffic.
+     - minor
+     - The relations hold among the counters in every cycle and among ring
+       reads only while no packet is in flight. Counter 4 read before counter
+       2 never reads above it. With traffic stopped, counter 4 gives the
+       punted packets.
+     - ``test=punt`` reads the counters after the pipeline drains. No test
+       reads them during traffic.
+   * - P7
+     - Next hops 7 (the primary of D) and 300 (D's egress next hop) are down
+       before a core reset. After the release the detection engine resends 7
+       at t0 and 300 at t0 + 10. A packet for D taken at t0 is rechecked at
+       t0 + 8 and leaves REPAIRED toward the down next hop 300, unmarked and
+       not counted by counter 4. The documents implied this but did not say
+       it.
+     - minor
+     - *Molokai-SRH ports and registers*, section After a core reset, says
+       that the mark follows the vector, that the window lasts until the
+       egress next hop's down state is resent (up to 512 cycles), and that
+       the engine should resend the egress next hops first or the classifier
+       hold traffic. No RTL change.
+     - ``test=punt`` (primary and egress next hop resent before a packet
+       taken in the first cycle after the reset, which is punted). The late
+       resend is not tested.
+   * - P8
+     - The recheck rule stood three times in the ports document, and the
+       punt encoding and the counters' meaning in both documents. P1 shows
+       such copies drifting apart.
+     - minor
+     - Each rule is given once in *Molokai-SRH ports and registers*: event
+       timing in Failure events, the sideband in Punt in the ECO database,
+       the counters in Counters. The plan's Late change refers to them and
+       keeps the structure.
+     - none, a document check only

@@ -10,7 +10,8 @@ reached over a register ring on ``ring_clk``. The packet outcomes and the
 rewrite are defined in *Molokai-SRH specification*, section Packet outcomes.
 
 The top module has one parameter, ``SKID_DEPTH`` (output skid entries, 4 to
-12, default 8).
+12, default 4). Both the frozen and the ECO database are built at the
+default.
 
 Ports
 =====
@@ -123,8 +124,9 @@ Packet out
      - out
      - 32
      - clk
-     - [8:0] next hop on every beat of the packet, [31:9] zero ([9] and
-       [12:10] reserved for the late change's punt flag and reason)
+     - [8:0] next hop on every beat of the packet. [31:9] zero in the frozen
+       database. In the ECO database [31:9] are given in section Punt in the
+       ECO database
    * - ``m_axis_tvalid``
      - out
      - 1
@@ -272,8 +274,9 @@ Output
 * Every packet taken leaves exactly once, in arrival order, unless a core
   reset discards it in flight.
 * A PRIMARY or UNSUPPORTED packet leaves with its bytes unchanged. A REPAIRED
-  packet leaves with the rewrite of *Molokai-SRH specification*, section
-  Rewrite, and is up to 64 bytes, so at most one beat, longer.
+  packet, and in the ECO database a PUNTED one, leaves with the rewrite of
+  *Molokai-SRH specification*, section Rewrite, and is up to 64 bytes, so at
+  most one beat, longer.
 * ``m_axis_tkeep`` follows the input rules for the output length.
 * ``m_axis_tuser[8:0]`` carries the packet's next hop on every beat.
 * ``m_axis_tvalid`` can drop between the beats of one packet, after a gap at
@@ -282,10 +285,17 @@ Output
 Timing
 ------
 
-A first beat taken in cycle c0 is offered on ``m_axis`` in cycle c0 + 13
-when nothing stalls (``m_axis_tready`` high, no beat waiting in ``ingress``,
-no bubble). Later beats follow one a cycle, and the extra beat of a grown
-packet takes one more cycle.
+We call u the cycle in which a packet's first beat is first offered on
+``m_axis``. For a first beat taken in cycle c0, u is c0 + 13 or later. It is
+later when an earlier beat still waits in ``ingress`` ahead of it, when the
+pipeline stalls or a bubble is inserted while the beat is in ``ingress`` or
+in stages 1 to 12, or when earlier beats still wait in the skid. The
+pipeline stalls on a full skid, which follows from ``m_axis_tready`` low and
+also from the extra beats of grown packets ahead, even while
+``m_axis_tready`` stays high. *Nothing stalls* for a packet when
+u = c0 + 13, and the cycle counts given for that case assume it.
+Later beats follow one a cycle, and the extra beat of a grown packet takes
+one more cycle.
 
 ``s_axis_tready`` does not depend on ``s_axis_tvalid``. It is high in a cycle
 when ``ingress`` held at most one beat at the end of the previous cycle and
@@ -307,17 +317,169 @@ liveness bit of ``fail_index`` to ``fail_up``.
 * An event taken at the edge that ends cycle t is written at the end of cycle
   t + 2. A liveness read in cycle t + 3 or later sees it, and a read in cycle
   t + 2 or earlier sees the old value.
-* With nothing stalled, the primary check of a packet whose first beat is
-  taken in cycle c0 is in cycle c0 + 3 and its egress recheck in cycle c0 + 8.
-  An event taken in cycle t therefore decides the primary choice of packets
-  taken in cycle t or later, and the recheck of packets taken in cycle t - 5
-  or later.
-* Stalls only delay these reads. With stalls, a packet taken in cycle t or
-  later still sees the event, and for earlier packets the order is free.
+* The primary check reads the primary's bit in the cycle in which stage 3
+  advances, and the egress recheck reads the bit of ``A[8:0]`` in the cycle in
+  which stage 8 advances. For a packet with its first beat taken in cycle c0
+  and first offered in cycle u (section Timing), the primary check falls in
+  a cycle from c0 + 3 to u - 10 and the recheck in a cycle from c0 + 8 to
+  u - 5.
+* An event is therefore seen by the primary check when it is taken in cycle
+  c0 or earlier, and not seen when it is taken in cycle u - 12 or later. It
+  is seen by the recheck when it is taken in cycle c0 + 5 or earlier, and not
+  seen when it is taken in cycle u - 7 or later. In between, the order is
+  free.
+* When nothing stalls (u = c0 + 13) the bounds meet. The event then decides
+  the primary choice of packets taken in cycle t or later, and the recheck of
+  packets taken in cycle t - 5 or later.
 * Events for one next hop are applied in the order they are taken, so the
   last one holds.
 * The vector resets to all up. When ``fail_ready`` rises after a core reset,
   the detection engine must resend the state of every next hop that is down.
+
+Punt in the ECO database
+========================
+
+The late change lands as an ECO on the frozen database. In the ECO database a
+packet that would be REPAIRED with its egress next hop down at the recheck is
+PUNTED instead: it leaves marked for the slow path in ``m_axis_tuser[12:9]``.
+The frozen database has no PUNTED outcome, and its ``m_axis_tuser[12:9]``
+reads 0 on every beat. Everything else in this document holds for both
+databases.
+
+Outcome
+-------
+
+* A packet is PUNTED when decision rule 6 of *Molokai-SRH specification*,
+  section Decision, applies and the egress next hop ``A[8:0]`` is down at the
+  recheck. The rule's other packets stay REPAIRED.
+* PRIMARY and UNSUPPORTED packets are never punted, whatever the liveness of
+  any next hop. This covers a packet whose primary is up while its backup's
+  egress next hop is down, and an invalid adjacency entry whose [8:0] names a
+  down next hop.
+* A PUNTED packet leaves rewritten exactly as a REPAIRED packet would: the
+  same bytes, the same growth and the same truncation rule.
+* The counters keep the logic of the frozen database. Section Counters
+  gives how they count a PUNTED packet.
+* The punt mark is a data bit that travels with the packet. There is no new
+  reset state, and a core reset discards punted packets in flight like any
+  other.
+
+Sideband
+--------
+
+The sideband is the same on every beat of the packet, the extra beat of a
+grown packet included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``m_axis_tuser``
+     - PRIMARY, UNSUPPORTED
+     - REPAIRED
+     - PUNTED
+   * - [8:0]
+     - next hop
+     - ``A[8:0]``
+     - ``A[8:0]``, the next hop found down
+   * - [9]
+     - 0
+     - 0
+     - 1, punt flag
+   * - [12:10]
+     - 0
+     - 0
+     - 1, reason code
+   * - [31:13]
+     - 0
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reason
+     - meaning
+   * - 0
+     - not punted
+   * - 1
+     - egress next hop down at the recheck
+   * - 2 to 7
+     - reserved, never produced
+
+Liveness around the recheck
+---------------------------
+
+The recheck reads the liveness bit of ``A[8:0]`` once. A down bit gives
+PUNTED and an up bit REPAIRED. Which events the read sees, and where the
+order is free, is given in section Failure events.
+
+The table works one event on ``A[8:0]`` through those rules for packets for
+which nothing stalls (u = c0 + 13, so the recheck is in cycle c0 + 8). There
+is no other event on that next hop, and ``A[8:0]`` is not the packet's
+primary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 20 19 19
+
+   * - event taken
+     - first beat taken
+     - recheck read
+     - value read
+     - outcome, down event
+     - outcome, up event
+   * - t
+     - t - 7
+     - t + 1
+     - old
+     - REPAIRED
+     - PUNTED
+   * - t
+     - t - 6
+     - t + 2
+     - old, written in the same cycle
+     - REPAIRED
+     - PUNTED
+   * - t
+     - t - 5
+     - t + 3
+     - new
+     - PUNTED
+     - REPAIRED
+   * - t
+     - t - 4
+     - t + 4
+     - new
+     - PUNTED
+     - REPAIRED
+   * - t + 1
+     - t - 5
+     - t + 3
+     - old, written in the same cycle
+     - REPAIRED
+     - PUNTED
+
+An up event here means that ``A[8:0]`` was down before it. When u is later
+than c0 + 13, the outcome is free for an event taken from cycle c0 + 6 to
+u - 8. For example, with u = c0 + 14 an event taken in cycle c0 + 6 may or
+may not decide the packet, because its recheck can be in cycle c0 + 8 or
+c0 + 9.
+
+After a core reset
+------------------
+
+The punt mark follows the liveness vector, not the state of the network. A
+core reset sets the vector to all up, and the detection engine then resends
+every down next hop, one event a cycle, which can take up to 512 cycles
+(section Failure events). Until the down state of a packet's egress next hop
+has been resent early enough for that packet's recheck, the packet leaves
+REPAIRED toward the down next hop with ``m_axis_tuser[12:9]`` = 0, and
+counter 4 does not count it. No logic closes this window. To keep it short,
+the detection engine should resend the down egress next hops of the repair
+lists first, or the classifier should hold traffic until the resend has
+ended.
 
 Register ring
 =============
@@ -533,21 +695,36 @@ Seven counters of 32 bits wrap at 2^32 and are cleared by a core reset.
    * - 1
      - PRIMARY packets
    * - 2
-     - REPAIRED packets, including those with the egress next hop down
+     - rewritten packets. In the frozen database these are the REPAIRED
+       packets, including those with the egress next hop down at the
+       recheck, and in the ECO database the REPAIRED and PUNTED packets.
    * - 3
      - UNSUPPORTED packets
    * - 4
-     - REPAIRED packets whose egress next hop was down at the recheck
+     - packets whose egress next hop was down at the recheck. In the frozen
+       database these are REPAIRED packets, and in the ECO database exactly
+       the PUNTED packets.
    * - 5
-     - truncated packets (REPAIRED and ending before the insertion point)
+     - truncated packets (rewritten and ending before the insertion point),
+       punted or not
    * - 6
      - failure events taken at the port
 
-Counter 0 is the sum of counters 1 to 3, and counters 4 and 5 count subsets
-of counter 2. A packet is counted four cycles before its first beat appears
-on ``m_axis`` when nothing stalls, and a truncated packet once its last beat
-has been seen. When no packet is in flight, the counters match the packets
-seen on ``m_axis`` since the last core reset.
+The counter logic is the same in both databases, so for the same traffic and
+liveness both count the same packets. A packet is counted four cycles before
+its first beat appears on ``m_axis`` when nothing stalls, and a truncated
+packet once its last beat has been seen. When no packet is in flight, the
+counters match the packets seen on ``m_axis`` since the last core reset.
+
+In every cycle counter 0 is the sum of counters 1 to 3 (modulo 2^32), and
+counter 2 has already counted every packet that counter 4 or counter 5
+counts. The ring reads one counter a request, and packets go on being counted
+between two requests, so values read one after another hold these relations
+only when no packet is in flight from the first read to the last. During
+traffic, a value of counter 4 is never above a value of counter 2 read after
+it, unless counter 2 wrapped in between. With traffic stopped, counter 4 is
+the number of PUNTED packets and counter 2 less counter 4 the number of
+REPAIRED packets in the ECO database.
 
 Where requests meet
 ===================
@@ -562,6 +739,13 @@ Where requests meet
      - the read sees the old value (the write lands at the end of the cycle)
    * - two failure events for one next hop
      - applied in the order taken, the later one holds
+   * - a failure event on a packet's egress next hop and that packet's
+       recheck in one cycle
+     - the recheck sees the old value, as any liveness read. Which rechecks
+       see an event, and where the order is free, is given in section Failure
+       events, and the outcomes in section Liveness around the recheck. In the
+       frozen database the value read decides only whether counter 4 counts
+       the packet.
    * - a ring access and a lookup on the protection or adjacency table
      - never in the same cycle. The ring access waits for a cycle without a
        read to that table, and after 32 cycles a bubble makes one. Each packet

@@ -287,7 +287,8 @@ hops, 1 meaning up. The decision takes the first rule that applies:
    hop ``P.primary``.
 #. Otherwise the outcome is REPAIRED with next hop ``A[8:0]``, and the packet
    is rewritten. If the egress next hop is down at the recheck (stage 8), the
-   packet still leaves on the repair path and is counted as egress-down.
+   packet still leaves on the repair path and is counted as egress-down. In
+   the ECO database such a packet is PUNTED instead (section Late change).
 
 The repair table holds SID i+1 of list j at address j of macro i (i = 0, 1,
 2) of each epoch. The list length is ``k`` = 0 when SID 1 is zero, 1 when
@@ -298,9 +299,9 @@ egress next hop in [8:0] and a valid bit in [9].
 Rewrite
 -------
 
-Only REPAIRED packets are rewritten. PRIMARY and UNSUPPORTED packets leave
-with every byte unchanged. ``S1`` to ``Sk`` are the SIDs of the list and
-``DA`` is the original destination.
+Only REPAIRED packets, and in the ECO database PUNTED ones, are rewritten.
+PRIMARY and UNSUPPORTED packets leave with every byte unchanged. ``S1`` to
+``Sk`` are the SIDs of the list and ``DA`` is the original destination.
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +353,10 @@ in a long REDUCED list the insertion lies two beats after the destination
 Truncated packets
 -----------------
 
-A REPAIRED packet of class SRH or REDUCED that ends before its insertion point
-(``L < I``) still gets its field changes, but nothing is inserted and its
-length stays ``L``. It is counted as truncated. ``L >= I`` inserts normally,
+A REPAIRED packet, and in the ECO database a PUNTED one, of class SRH or
+REDUCED that ends before its insertion point (``L < I``) still gets its field
+changes, but nothing is inserted and its length stays ``L``. It is counted as
+truncated. ``L >= I`` inserts normally,
 and ``L = I`` appends ``N`` at the end. A NEW packet cannot be truncated,
 because ``I = o + 40`` lies inside its first beat. The outcome never depends
 on ``tlast`` or on gaps between beats, so the first beat can leave before the
@@ -383,10 +385,10 @@ after this cycle's writes, not counting this cycle's read::
     advance_next = (occupancy + writes) <= SKID_DEPTH - 2
 
 ``m_axis_tready`` therefore never reaches the pipeline in the same cycle. The
-skid has ``SKID_DEPTH`` entries (4 to 12, 8 in the RTL), and its head entry
-is the ``m_axis`` output flop. It takes up to two writes a cycle (the second
-only for the extra beat of a grown packet) and gives one read a cycle when
-``m_axis_tready`` is high.
+skid has ``SKID_DEPTH`` entries, from 4 to 12, and the design is built at 4
+(run R1). Its head entry is the ``m_axis`` output flop. It takes up to two
+writes a cycle (the second only for the extra beat of a grown packet) and
+gives one read a cycle when ``m_axis_tready`` is high.
 
 ``ingress`` holds a 2-entry skid whose head beat is the stage-1 beat. It
 hands the head beat on when advance is high, unless ``insert_bubble`` is high,
@@ -423,9 +425,9 @@ takes one write a cycle, so occupancy plus writes is 2. Each grown packet adds
 one entry that the output never drains while the input runs at a beat a
 cycle. The n-th grown packet raises occupancy plus writes to 2 + n, and
 advance stops after the cycle in which that exceeds ``SKID_DEPTH - 2``. So
-``SKID_DEPTH - 3`` grown packets pass back to back (5 at the depth of 8),
-and every further grown packet costs one stalled cycle. Each stalled cycle
-leaves a second beat in ``ingress``, and ``s_axis_tready`` is low in the
+``SKID_DEPTH - 3`` grown packets pass back to back (one at the built depth
+of 4), and every further grown packet costs one stalled cycle. Each stalled
+cycle leaves a second beat in ``ingress``, and ``s_axis_tready`` is low in the
 following cycle. From an empty skid the first grown packet is written without
 a read, so at a depth of 4 two grown packets pass before the first stall.
 These counts assume no other stall and no bubble.
@@ -730,10 +732,10 @@ is the macros' 84 um plus a 2 um halo toward the band, rounded up to 319 rows
      -
      - 2.0
    * - adjacency slot
-     - the 256x64 macro in the upper half, MY with its pins facing a 10 um
+     - the 256x64 macro on the lower row, MY with its pins facing a 10 um
        channel on its east side that holds its capture register and the
-       recheck result register, and the late change's free area and spare
-       cells in that channel and below the macro
+       recheck result register. That channel, over the strip's full height,
+       is the late change's free area.
      - 26.7
    * - halo
      -
@@ -848,12 +850,143 @@ static drop at the slow corner is 0.57% (3.6 mV) on the worse rail (run R4).
 Late change
 ===========
 
-When the relooked-up next hop is also down, the late change marks the packet
-for punt (``m_axis_tuser[9]``, reason in [12:10]) instead of forwarding it on
-the repair path. The frozen design registers the recheck result beside the
-adjacency macro and leaves free area and spare cells there. The change is an
-RTL patch and a script on the routed frozen database. Outline, pins and macro
-placements stay.
+When the relooked-up egress next hop is also down, the late change marks the
+packet for punt instead of forwarding it on the repair path. It lands as an
+ECO on the routed frozen database. The frozen RTL, testbench, reference model
+and scripts stay as they are, so make still rebuilds the frozen database, and
+the change is a set of patches that make applies to a copy of the sources.
+
+Punt decision
+-------------
+
+The PUNTED outcome, the sideband, the counters and the timing of liveness
+events around the recheck are given once, in *Molokai-SRH ports and
+registers*, sections Punt in the ECO database, Counters and Failure events.
+
+The decision needs no new logic. The frozen recheck register is loaded with
+``repaired & ~egress_up``, which is rule 6 of section Decision with the egress
+next hop down, so a PRIMARY or UNSUPPORTED packet never sets it.
+
+Structure
+---------
+
+The punt flag is the frozen recheck register, ``s9_egress_down`` in
+``lookup_pipeline``, which sits in the channel beside the adjacency macro. In
+the frozen design it drives only the pulse of counter 4. The change carries it
+with the packet's next hop through ``rewrite_control``, ``byte_realigner``
+and every skid entry to ``m_axis_tuser``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 44 18
+
+   * - unit
+     - loaded at the end of stage
+     - register
+     - bits added
+   * - ``lookup_pipeline``
+     - 8
+     - ``s9_egress_down``, the frozen recheck register
+     - 0
+   * - ``rewrite_control``
+     - 9, on the packet's first beat
+     - ``packet_punt``, beside ``packet_next_hop`` and held for the packet
+     - 1
+   * - ``byte_realigner``
+     - 10
+     - ``middle_punt``, beside ``middle_next_hop``
+     - 1
+   * - ``byte_realigner``
+     - 11
+     - ``out_punt``, beside ``out_next_hop``
+     - 1
+   * - ``egress_buffer``
+     - 12
+     - one bit above the next hop in each of the ``SKID_DEPTH - 1`` ring
+       entries and in the head entry, for the extra beat of a grown packet
+       as well
+     - ``SKID_DEPTH``
+
+This adds 3 + ``SKID_DEPTH`` flops, 7 at the built depth of 4. The head
+entry's punt bit drives both ``m_axis_tuser[9]`` and ``m_axis_tuser[10]``,
+and [12:11] and [31:13] stay tied low. The reference model and its
+self-check get the same change as a patch.
+
+ECO flow
+--------
+
+The ECO is a script on the routed frozen database. Outline, pins, macro
+placements and the power grid stay, and every frozen cell keeps its place and
+size. The script works in this order:
+
+* the patched RTL is synthesized with the frozen settings
+* the fill cells are taken out, and the changed registers and their fan-in
+  cones are copied from the patched netlist into the routed database, each
+  new register as its scan twin (``SDFHx1``)
+* each new cell starts at the centre of the placed cells that it shares nets
+  with, and the new cells are legalized with every frozen cell locked
+* each new flop hangs on the existing clock net of a frozen register of the
+  same clock gate, so the change adds no clock gate and no tree buffer
+* each new scan flop takes its scan enable from the nearest frozen scan flop
+  on the same clock net and is spliced into that flop's chain just ahead of
+  it
+* setup and hold are repaired only on nets that reach a new cell, hold in
+  both the functional and the shift mode, and the cells that repair adds are
+  legalized like the new ones
+* the router reconnects only the nets whose pins changed, the other nets keep
+  their routes, and the fill cells go back.
+
+Chains keep their clocks, and each grows by the new flops spliced into it.
+The ECO has its own sign-off configuration with the frozen limits, and its
+scan shift check runs on the ECO layout as it does on the frozen one. The
+ECO's record counts the instances added and changed.
+
+Where the new cells are placed
+------------------------------
+
+The new cells land where their neighbours are (ECO run record, placement):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - new cells
+     - near (um)
+     - beside
+   * - ``packet_punt``, the per-packet register of ``rewrite_control``
+     - (70, 87)
+     - the adjacency macro's top edge, next to the frozen recheck register at
+       (69, 87)
+   * - ``middle_punt`` and ``out_punt``
+     - (134, 121)
+     - the realigner
+   * - the three ring entry bits and the head bit of the skid, with the new
+       bit's copy of the read select
+     - (200, 155)
+     - the egress column
+
+The first punt register follows the recheck register that loads it, so the
+decision and its first register sit beside the adjacency macro. The other
+new flops follow the next-hop bits they travel with, because the flag has to
+reach the east pins with every beat.
+
+Free area beside the adjacency macro
+------------------------------------
+
+The floorplan keeps the area between the adjacency macro and the repair block
+for the change. It is at least 8.64 um wide over the strip's full height, and
+the floorplan stops if less is left. The floorplan holds the area at half
+density with a partial placement blockage, during global placement only.
+Placement removes the blockage after global placement, because the legal
+placement checks count the fixed tap cells under it as faults, so the later
+steps may use the area. No spare cells are placed.
+
+The ECO leaves the free area as it is, because nothing of the change needed
+it. The punt decision is the frozen recheck register, already in place beside
+the macro, and every new cell is placed at the centre of its neighbours,
+which lie outside the area. The area spans x 74.2 to 88.7 um up to the strip
+top at 87.4 um, and the nearest new cell, ``packet_punt`` at about
+(70, 87) um, sits just west of it (ECO run record, placement).
 
 Figures and their runs
 ======================
