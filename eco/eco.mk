@@ -8,7 +8,7 @@ ECO_SOURCES_STAMP := $(ECO_SRC)/inputs.sha
 ECO_RTL_LIST := $(ECO_SRC)/files.f
 FROZEN_SOURCES = $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)
 
-.PHONY: eco_sources eco_synth eco_layout eco_gds eco_route_image eco_equivalence eco
+.PHONY: eco_sources eco_synth eco_layout eco_gds eco_route_image eco_image eco_equivalence eco
 eco_sources: $(ECO_SOURCES_STAMP)
 
 $(ECO_SOURCES_STAMP): FORCE
@@ -64,7 +64,11 @@ ECO_GDS_STAMP := $(ECO_LAYOUT_DIR)/gds/inputs.sha
 ECO_ROUTE_IMAGE_STAMP := $(ECO_LAYOUT_DIR)/route_image/inputs.sha
 ECO_VIEWS_STAMP := $(ECO_LAYOUT_DIR)/views/inputs.sha
 
+ECO_IMAGE_STAMP := $(ECO_LAYOUT_DIR)/eco_image/inputs.sha
+ECO_IMAGE_FILE := $(ECO_LAYOUT_DIR)/reports/eco_cells.png
+
 eco_gds: $(ECO_GDS_STAMP)
+eco_image: $(ECO_IMAGE_STAMP)
 eco_route_image: $(ECO_ROUTE_IMAGE_STAMP)
 views: $(ECO_VIEWS_STAMP)
 
@@ -75,6 +79,15 @@ $(ECO_GDS_STAMP): $(ECO_LAYOUT_STAMP) FORCE
 $(ECO_ROUTE_IMAGE_STAMP): $(ECO_LAYOUT_STAMP) FORCE
 	$(call stage,$(ECO_LAYOUT_DIR)/final.def flow/route_image.tcl,$(shell $(IMAGE_TOOL) -version 2>/dev/null) $(ROUTE_IMAGE_WIDTH),\
 	    $(ECO_LAYOUT_DIR)/reports/routed.png,$(call route_picture,$(ECO_LAYOUT_DIR)))
+
+# The added cells over the layout, whole and at the east end.
+$(ECO_IMAGE_STAMP): $(ECO_LAYOUT_STAMP) FORCE
+	$(call stage,$(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/reports/eco_changes.txt flow/eco_image.tcl,\
+	    $(shell $(IMAGE_TOOL) -version 2>/dev/null),$(ECO_IMAGE_FILE),\
+	    rm -f $(ECO_IMAGE_FILE) && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	    IMAGE_DEF=$(abspath $(ECO_LAYOUT_DIR)/final.def) IMAGE_FILE=$(abspath $(ECO_IMAGE_FILE)) \
+	    ECO_CHANGES=$(abspath $(ECO_LAYOUT_DIR)/reports/eco_changes.txt) timeout 300 $(IMAGE_TOOL) -gui -no_splash \
+	    flow/eco_image.tcl > $(ECO_LAYOUT_DIR)/eco_image/eco_image.log 2>&1 && test -s $(ECO_IMAGE_FILE))
 
 $(ECO_VIEWS_STAMP): $(ECO_LAYOUT_STAMP) FORCE
 	$(call stage,$(ECO_LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
@@ -105,5 +118,5 @@ $(ECO_EQUIV_STAMP): $(ECO_NETLIST_STAMP) FORCE
 	    || { tail -5 $(ECO_EQUIV_DIR)/equivalence.log; exit 1; })
 
 # THE WHOLE ECO
-eco: $(ECO_GDS_STAMP) $(ECO_ROUTE_IMAGE_STAMP) $(ECO_VIEWS_STAMP) $(ECO_EQUIV_STAMP)
+eco: $(ECO_GDS_STAMP) $(ECO_ROUTE_IMAGE_STAMP) $(ECO_IMAGE_STAMP) $(ECO_VIEWS_STAMP) $(ECO_EQUIV_STAMP)
 	@cat $(ECO_LAYOUT_DIR)/reports/routed_summary.txt
