@@ -116,15 +116,14 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -max [dict get $budget ring_scan] [get_ports {scan_out[15]}]
 
 # SCAN ENABLE (shift)
-# scan_en reaches the scan flops and clock gates of both clocks, so it is timed against each. A change made
-# for one domain is not seen by the other within the crossing bound, so those two pairings are false paths.
+# scan_en reaches the scan flops and clock gates of both clocks, so it is timed against each. Where it is
+# referred to one clock and reaches the other's pins, it is timed at the shift period like any path between
+# the two clocks, since the crossing bounds below start at registers.
 if {$mode eq "shift"} {
     set_input_delay {*}$core -min 0 [get_ports scan_en]
     set_input_delay {*}$core -max [dict get $budget core_scan] [get_ports scan_en]
     set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
     set_input_delay {*}$ring -max [dict get $budget ring_scan] -add_delay [get_ports scan_en]
-    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # RESETS
@@ -138,12 +137,13 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS BETWEEN clk AND ring_clk
 # The request and its held payload cross from ring_clk to clk. The payload is sampled only after the request has
-# passed two synchronizer stages, so one core period bounds the wire and its skew.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# passed two synchronizer stages, so one core period bounds the wire and its skew. The bounds start at the
+# registers of each clock, which launch every crossing, and leave out scan_en in shift mode.
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 # No hold check from ring_clk to clk, since the clocks are asynchronous.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The acknowledge, its held reply data and core_in_reset cross from clk to ring_clk. The reply is sampled only after
 # the acknowledge has passed two synchronizer stages, so the same bound applies.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
 # No hold check from clk to ring_clk, since the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -7,8 +7,9 @@ Design
 
 Molokai-SRH imposes SRv6 TI-LFA repair lists on the packets of one 400 Gb/s
 host port of the DPU. It is one flat ASAP7 block, ``molokai``, clocked at
-1.0 GHz, with 15 SRAM macros and about 50,000 placed cells (estimate). Packets
-enter on the west edge and leave on the east edge on 512-bit AXI4-Stream buses,
+1.0 GHz, with 15 SRAM macros and 60,944 placed cells, 9,787 of them hold
+cells (run R7; the plan's estimate was about 50,000). Packets enter on the
+west edge and leave on the east edge on 512-bit AXI4-Stream buses,
 one beat a cycle and in their arrival order.
 
 For every packet we parse the first beat and read the protection entry of the
@@ -632,14 +633,17 @@ first stages are launched from the other domain.
 The ``clk`` tree has an insertion delay of at most 350 ps and a skew of at
 most 80 ps at the slow corner. Both neighbours build their trees to the same
 insertion, so the port registers on either side of the west and east edges
-line up. The SRAM clock pins hang on the same register tree as the flops. The
-insertion cap leaves no room to skew clocks toward far macros, so every data
-cycle closes with balanced clocks. ``clk`` enters at the north centre.
+line up. Each SRAM clock pin hangs on the register tree through a buffer of
+its own, added after the registers are balanced, so the macros see their
+clock 16 to 32 ps after the register mean at SS (run R7). That helps the read
+paths and costs hold at the SRAM inputs. ``clk`` enters at the north centre.
 ``ring_clk`` drives only the flops of the ring corner, so its tree is small.
 
 Input and output budgets count from the mean clock arrival, so a minimum
-external delay of zero costs only local skew and the flop's hold time, and
-the port flops get a little hold padding, not the whole tree.
+external delay of zero costs local skew, the flop's hold time and the early
+and late derates on the whole insertion, since a port path gets no
+reconvergence credit. The registers fed from the input ports took 1,223 hold
+cells (run R7).
 
 Clock gates (``clock_gate``, an ICG cell with its latch open while the clock
 is low) sit on each skid entry, each pipeline section and each capture
@@ -665,8 +669,8 @@ Outline
 
 The core follows from 54% starting utilization (cells plus macros) at an
 aspect of 1.25:1, wide to tall. The pipeline implies about 19,000 scan flops
-(7,000 um2) and about 31,000 other cells. With hold padding at the ports and
-at the SRAM inputs we start from about 10,000 um2 of cells. The 15 macros
+(7,000 um2) and about 31,000 other cells. With hold padding we start from
+about 10,000 um2 of cells. The 15 macros
 take 11,938 um2:
 
 .. list-table::
@@ -755,7 +759,8 @@ the adjacency slot because the adjacency key comes from SID 1. The pairs of the
 repair block and of the protection rows stand back to back on their edges
 without pins. The SRAM inputs need hold delay at the fast corner (50 ps in a
 single typical view), so the channels leave room for a few buffers on every
-input.
+input. The routed block needs 442 of them on 814 of the 1,238 SRAM inputs
+(run R7).
 
 Packet band
 -----------
@@ -768,8 +773,9 @@ The band fills the 349 rows (94.23 um) above the strip:
   the adjacency slot, so the primary check and the recheck are short hops
   from the protection channels and the adjacency channel
 * the rewrite (``rewrite_control`` and ``byte_realigner``) above the repair
-  block, where the 64-lane byte selector is expected to be the most
-  congested region
+  block, where the 64-lane byte selector was expected to be the most
+  congested region. The global route puts its worst congestion over the
+  repair macros instead, from their read data (run R7)
 * the skid and the egress column in the east, behind the east pins.
 
 Failure events are registered at the north edge and reach the vector through
@@ -1013,8 +1019,15 @@ The figures above that runs have since measured:
      - 7,451.6 um2, depth 4, die 214.326 x 171.450 um
      - R1 and R2
    * - SRAM data-cycle margin, input hold buffers
-     - hold +5.9 ps at FF, about 9,800 hold cells (SRAM figures stay estimates)
-     - R4
+     - hold @R7_HOLD@ ps at FF, 442 hold cells at SRAM inputs of 9,787 in all
+       (SRAM figures stay estimates)
+     - R7
+   * - size
+     - 45,951 cells synthesized, 49,510 placed before the tree, 57,601 after
+       the tree and its hold repair, 60,944 routed; of the 9,787 hold cells
+       6,216 pad scan inputs, 1,906 other register inputs, 1,223 registers
+       fed from input ports and 442 SRAM inputs
+     - R7
    * - logic power and IR drop
      - 98.2 mW, 0.57% at SS
      - R4

@@ -39,6 +39,7 @@ with the router's extraction (insertion 279.3 ps at the latest pin, an SRAM cloc
 between the earliest and latest pins, registers and SRAMs together). All passed.
 
 Not met, and not a sign-off check: the plan's estimate of about 50,000 placed cells. The block has 60,941,
-because hold padding (about 9,800 cells, most at the input ports and on the scan paths) came on top of
+because hold padding (9,787 cells, 6,218 of them on scan inputs, 1,282 at registers fed from the input
+ports and 443 at SRAM inputs, as run R7 measured on this layout) came on top of
 the 50,060 placed before the tree, at the smallest skid depth. Also left open: the five surviving control
 mutants, which are to be answered with better tests.

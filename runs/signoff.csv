@@ -5,13 +5,13 @@ molokai,bench_latency_cycles,13
 molokai,cell_area_um2,9746.31
 molokai,core_area_um2,35917.6
 molokai,die_area_um2,36746.2
-molokai,excepted_endpoints,1124
+molokai,excepted_endpoints,17702
 molokai,exceptions,7
-molokai,hold_slack_ns,0.005862
+molokai,hold_slack_ns,0.0066
 molokai,max_delays_ns,1
 molokai,period_ns,1
 molokai,power_mw,98.2063
-molokai,setup_slack_ns,0.092536
+molokai,setup_slack_ns,0.091011
 molokai,synth_cells,45951
-molokai,timed_endpoints,69940
+molokai,timed_endpoints,86518
 molokai,wire_length_um,513057
