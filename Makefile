@@ -111,13 +111,15 @@ model_check:
 # The sign-off checks that need only the sources (coverage and mutants from RTL freeze on), then the flow
 # through placement and its own checks.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_ECO_CHECKS ?= lock,design,bench
 
 ci:
-	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
+	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) CI_ECO_CHECKS=$(CI_ECO_CHECKS) scripts/ci.sh
 
 # SIGN-OFF
-# The whole block from its sources to GDS, the sign-off command and the project's own checks. Only
-# SIGNOFF PASS with every own check passing signs the block off.
+# The frozen block and its late change from their sources to GDS and views, the sign-off command on both and
+# the project's own checks on both layouts. Only SIGNOFF PASS on both with every own check passing signs the
+# block off.
 SIGNOFF_ARGS ?=
 
 signoff:

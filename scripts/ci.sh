@@ -18,6 +18,14 @@ mkdir -p build/ci
 # FUNCTION
 step function signoff_step build/ci/function.log run signoff/molokai.toml --only "$CI_FUNCTION_CHECKS" --out build/ci/function -j 8
 
+# LATE CHANGE FUNCTION
+# The patched sources under build/eco, with the late change's own configuration.
+eco_function() {
+    make --no-print-directory eco_sources \
+        && signoff_step build/ci/eco_function.log run signoff/molokai_eco.toml --only "$CI_ECO_CHECKS" --out build/ci/eco_function -j 8
+}
+step eco_function eco_function
+
 # MODEL SELF-CHECK
 step model make --no-print-directory model_check
 
