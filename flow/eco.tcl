@@ -351,6 +351,10 @@ unset ::env(MOLOKAI_MODE)
 read_sdc $::env(FLOW_SDC)
 set_dont_use $hold_cells
 
+# The supply nets were held too, which would keep the fill off them.
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
 # Cells that repair added are new cells too.
 set frozen_set [dict create]
 foreach name $frozen_cells {
