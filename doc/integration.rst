@@ -9,24 +9,46 @@ what the layout and the run records add.
 Views
 -----
 
-``make signoff`` rebuilds the block from its sources and leaves the hand-off views under ``build/``.
+Two databases are handed over: the frozen block and the late change (punt on a down egress next hop),
+which is an ECO on the frozen routed database with the same outline, pins and macro placements. ``make
+views`` builds both sets, and ``make signoff`` rebuilds both from the sources. Views are built, not kept
+in the repository. The file names are the same in both folders, ``build/layout/`` for the frozen block
+and ``build/eco/layout/`` for the ECO.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file, under each layout folder
+     - what the top does with it
    * - GDS, standard cells as instances, SRAM macros empty
-     - ``build/layout/final.gds``
+     - ``final.gds``
+     - merges it, with the chip's own SRAM layouts in place of the empty macros
    * - routed database and DEF
-     - ``build/layout/final.odb``, ``build/layout/final.def``
-   * - netlist with scan chains
-     - ``build/layout/final.v``
-   * - constraints, both modes
-     - ``constraints/molokai.sdc`` (``MOLOKAI_MODE`` = ``func`` or ``shift``)
+     - ``final.odb``, ``final.def``
+     - reference only; the top needs neither to place the block
+   * - netlist with the scan chains
+     - ``views/molokai.v``
+     - top-level simulation, equivalence and LVS
+   * - abstract
+     - ``views/molokai.lef``
+     - places and routes around the block; its obstructions cover every layer that the block uses
+   * - timing views, slow and fast
+     - ``views/molokai_slow.lib``, ``views/molokai_fast.lib``
+     - top-level timing at each corner; each was written in a session of its own from constraints
+       without the port drivers, so a view carries its own corner's delays and no driver delay
+   * - parasitics, slow and fast
+     - ``views/molokai_slow.spef``, ``views/molokai_fast.spef``
+     - flat timing of the top with the block's netlist
+   * - constraints, functional and shift
+     - ``views/molokai_func.sdc``, ``views/molokai_shift.sdc``
+     - the block's constraints as the timer read them, one file a mode; the source is
+       ``constraints/molokai.sdc`` with ``MOLOKAI_MODE`` set to ``func`` or ``shift``
 
-The SRAM macros are the kit's fakeram models. Their LEF and Liberty come from the platform, and their
-layout is a black box, so the chip's own SRAM views must replace them at the top.
+The two databases differ only in the late change's cells and nets (the ECO run record counts them), and
+in ``m_axis_tuser[9]`` and ``[10]``, which the ECO drives and the frozen block ties to 0. The SRAM macros
+are the kit's fakeram models. Their LEF and Liberty come from the platform, and their layout is a black
+box, so the chip's own SRAM views must replace them at the top.
 
 Clocks
 ------
@@ -48,6 +70,10 @@ Resets
   Both must be held low for at least 20 ns with both clocks running.
 - A core reset discards the packets in flight. The classifier and the traffic manager must abandon their
   partial packets on the same reset.
+- The liveness vector resets to all up, so after a core reset a packet can be repaired toward an egress
+  next hop that is still down until the detection engine has resent that next hop's state. In the ECO
+  database such a packet leaves repaired, not punted. The detection engine should resend the egress next
+  hops first, or the classifier should hold traffic until the resend has ended.
 - The tables and the active-epoch register keep their contents through either reset and are undefined
   at power-up. The control plane must write the active epoch and every table entry that traffic will use
   before it enables traffic.
@@ -80,4 +106,8 @@ Test
   ``ring_clk``. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and an odd chain ends in an
   inverter, so every chain shifts its input to its output unchanged in polarity.
 - ``scan_en`` selects shift in every scan flop and opens every clock gate. The shift mode is timed at
-  100 MHz on both clocks.
+  100 MHz on both clocks, and ``scan_en`` is a timed input in it: the tester may change it up to 2.0 ns
+  after either clock's edge and must hold it through that cycle. Its tree starts with a port buffer and a
+  delay cell, so that the SE pins beside the pin still meet hold when it changes right at the edge.
+- The ECO's seven new flops are scan flops, each spliced into the chain of its nearest frozen neighbour,
+  so those chains are one flop longer in the ECO database.
