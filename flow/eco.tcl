@@ -33,6 +33,7 @@ global_route -start_incremental
 # PATCH
 # The patch file holds one command a line, written from the frozen and the patched netlists. A new register
 # takes its scan twin at once, and a patched net keeps its netlist name behind an eco_ prefix.
+array set clock_sibling {}
 set new_cells {}
 set touched_nets {}
 set lost_loads {}
@@ -104,6 +105,7 @@ proc eco_input {cell pin kind args} {
 }
 
 proc eco_clock {cell pin sibling sibling_pin} {
+  set ::clock_sibling($cell) $sibling
   set net [[[$::block findInst $sibling] findITerm $sibling_pin] getNet]
   [[$::block findInst $cell] findITerm $pin] connect $net
   touch $net
@@ -211,8 +213,10 @@ set touched_nets $live_nets
 global_connect
 
 # PLACEMENT
-# Each new cell starts at the centre of the placed cells that it shares a net with, leaving out nets of more
-# than a few pins such as clocks and enables. Cells joined only to new cells follow in a later pass.
+# A new register starts on the frozen register whose clock net it shares, so that it hangs on the same leaf
+# of the tree. Every other new cell starts at the centre of the placed cells that it shares a net with,
+# leaving out nets of more than a few pins such as clocks and enables. Cells joined only to new cells
+# follow in a later pass.
 proc neighbours_centre {inst} {
   set xs {}
   set ys {}
@@ -240,7 +244,15 @@ proc neighbours_centre {inst} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-set waiting $new_cells
+set waiting {}
+foreach inst $new_cells {
+  if {[info exists clock_sibling([$inst getName])]} {
+    $inst setLocation {*}[[$block findInst $clock_sibling([$inst getName])] getLocation]
+    $inst setPlacementStatus PLACED
+  } else {
+    lappend waiting $inst
+  }
+}
 for {set pass 0} {$pass < 8 && [llength $waiting]} {incr pass} {
   set still {}
   foreach inst $waiting {
