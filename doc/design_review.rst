@@ -254,14 +254,16 @@ the ECO script as well.
        and the port registers would no longer line up.
      - moderate
      - The plan states what is built: fill taken out and put back, each new
-       cell started at the centre of its neighbours and legalized with every
-       frozen cell locked, new flops on the clock net of a frozen register
-       of the same gate (no new gate or tree buffer), and timing repair only
-       on nets that reach a new cell. The cells land beside the recheck
-       register, in the realigner and in the egress column. The free area is
-       left as it is, since nothing of the change needed it.
-     - ECO run record, placement. No check bounds a new flop's distance from
-       its group.
+       register started on the frozen register whose clock net it shares and
+       the other new cells at the centre of their neighbours, all legalized
+       with every frozen cell locked, new flops on the clock net of a frozen
+       register of the same gate (no new gate or tree buffer), and timing
+       repair only on nets that reach a new cell. The registers land with
+       the rewrite control's, the realigner's and the skid's own, 4 to 37 um
+       from their leaf buffers as their siblings are. The free area is left
+       as it is, since nothing of the change needed it.
+     - ECO run record, placement, and the ECO sign-off's clock and slack
+       checks. No check bounds a new flop's distance from its group.
    * - P5
      - The plan's Rewrite section said that only REPAIRED packets are
        rewritten, and Truncated packets spoke of REPAIRED packets only. A

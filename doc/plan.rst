@@ -929,7 +929,8 @@ size. The script works in this order:
 * the fill cells are taken out, and the changed registers and their fan-in
   cones are copied from the patched netlist into the routed database, each
   new register as its scan twin (``SDFHx1``)
-* each new cell starts at the centre of the placed cells that it shares nets
+* each new register starts on the frozen register whose clock net it shares,
+  each other new cell at the centre of the placed cells that it shares nets
   with, and the new cells are legalized with every frozen cell locked
 * each new flop hangs on the existing clock net of a frozen register of the
   same clock gate, so the change adds no clock gate and no tree buffer
@@ -950,7 +951,9 @@ ECO's record counts the instances added and changed.
 Where the new cells are placed
 ------------------------------
 
-The new cells land where their neighbours are (ECO run record, placement):
+The new registers land on the leaves of the clock nets that they share with
+frozen registers, and the other new cells between their neighbours (ECO run
+record, placement):
 
 .. list-table::
    :header-rows: 1
@@ -960,21 +963,26 @@ The new cells land where their neighbours are (ECO run record, placement):
      - near (um)
      - beside
    * - ``packet_punt``, the per-packet register of ``rewrite_control``
-     - (70, 87)
-     - the adjacency macro's top edge, next to the frozen recheck register at
-       (69, 87)
+     - (140, 135)
+     - the rewrite control's packet registers, above the repair block
    * - ``middle_punt`` and ``out_punt``
-     - (134, 121)
-     - the realigner
-   * - the three ring entry bits and the head bit of the skid, with the new
-       bit's copy of the read select
-     - (200, 155)
-     - the egress column
+     - (143 to 146, 155)
+     - the realigner's middle and output registers
+   * - the three ring entry bits and the head bit of the skid
+     - (142 to 154, 102 to 108)
+     - the skid's entries
+   * - the new bit's copy of the skid's read select
+     - (149, 111 to 123) and (184 to 198, 145 to 156)
+     - the skid's entries and its occupancy registers in the east
+   * - the two port buffers and the reason bit's buffer
+     - (194 to 212, 139 to 156)
+     - the east pins
 
-The first punt register follows the recheck register that loads it, so the
-decision and its first register sit beside the adjacency macro. The other
-new flops follow the next-hop bits they travel with, because the flag has to
-reach the east pins with every beat.
+A first ECO run placed every new cell at the centre of its data neighbours.
+It put ``packet_punt`` and ``middle_punt`` beside the recheck register at the
+adjacency macro's top edge, about 65 um from the leaf buffers of their clock
+nets. Starting each register on its clock sibling keeps the tree as built, and
+the flag travels with the next hop that it belongs to.
 
 Free area beside the adjacency macro
 ------------------------------------
@@ -989,10 +997,11 @@ steps may use the area. No spare cells are placed.
 
 The ECO leaves the free area as it is, because nothing of the change needed
 it. The punt decision is the frozen recheck register, already in place beside
-the macro, and every new cell is placed at the centre of its neighbours,
-which lie outside the area. The area spans x 74.2 to 88.7 um up to the strip
-top at 87.4 um, and the nearest new cell, ``packet_punt`` at about
-(70, 87) um, sits just west of it (ECO run record, placement).
+the macro, and the change only carries its value with the packet through
+stages that are placed above the repair block and in the east. The area spans
+x 74.2 to 88.7 um up to the strip top at 87.4 um. The nearest new cell, the
+inverter between the recheck register and ``packet_punt``, sits at about
+(87, 99) um, just above it.
 
 Figures and their runs
 ======================
