@@ -1028,7 +1028,7 @@ The figures above that runs have since measured:
      - 7,451.6 um2, depth 4, die 214.326 x 171.450 um
      - R1 and R2
    * - SRAM data-cycle margin, input hold buffers
-     - hold @R7_HOLD@ ps at FF, 442 hold cells at SRAM inputs of 9,787 in all
+     - hold +6.6 ps at FF, 442 hold cells at SRAM inputs of 9,787 in all
        (SRAM figures stay estimates)
      - R7
    * - size
