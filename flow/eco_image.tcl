@@ -34,6 +34,6 @@ set dbu [$block getDefUnits]
 save_image -resolution 0.25 -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
   $::env(IMAGE_FILE)
 
-# The east end of the packet band, where the skid's new bits sit, at a finer scale.
-save_image -resolution 0.04 -area {184 140 214.326 171.45} [file rootname $::env(IMAGE_FILE)]_east.png
+# The east half of the packet band, where the new registers sit, at a finer scale.
+save_image -resolution 0.1 -area {130 95 214.326 171.45} [file rootname $::env(IMAGE_FILE)]_east.png
 exit
