@@ -42,10 +42,16 @@ proc touch {net} {
   lappend ::touched_nets $net
 }
 
+# Names keep the database's own form, in which the brackets of a netlist name are escaped, so that
+# parasitics and netlists written from the database name the new objects as they do the frozen ones.
+proc db_name {name} {
+  string map {[ {\[} ] {\]}} $name
+}
+
 proc eco_net {name} {
-  set net [$::block findNet eco_$name]
+  set net [$::block findNet [db_name eco_$name]]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block eco_$name]
+    set net [odb::dbNet_create $::block [db_name eco_$name]]
   }
   return $net
 }
@@ -89,7 +95,7 @@ proc eco_cell {name master_name} {
   if {$master eq "NULL"} {
     error "eco: no cell $master_name"
   }
-  lappend ::new_cells [odb::dbInst_create $::block $master $name]
+  lappend ::new_cells [odb::dbInst_create $::block $master [db_name $name]]
 }
 
 proc eco_output {cell pin net_name} {
@@ -105,7 +111,7 @@ proc eco_input {cell pin kind args} {
 }
 
 proc eco_clock {cell pin sibling sibling_pin} {
-  set ::clock_sibling($cell) $sibling
+  set ::clock_sibling([db_name $cell]) $sibling
   set net [[[$::block findInst $sibling] findITerm $sibling_pin] getNet]
   [[$::block findInst $cell] findITerm $pin] connect $net
   touch $net
