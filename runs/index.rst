@@ -3,8 +3,9 @@ Runs
 
 One row for each run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) with the
 constraints' 5% OCV and uncertainty unless a row says otherwise. WNS and TNS are setup slack in ps, hold
-is the worst hold slack in ps, overflow is global-route overflow in tracks left after the router's own
-iterations, and area is standard-cell area in um2 (macros add 11,938 um2).
+is the worst hold slack in ps, overflow is the global route's overflow in tracks against the real
+capacity after the router's own iterations (R7's global route leaves 594 tracks over the capacity that the
+layer adjustment of 0.25 leaves, all with real tracks free), and area is standard-cell area in um2 (macros add 11,938 um2).
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +84,29 @@ iterations, and area is standard-cell area in um2 (macros add 11,938 um2).
      - 0
      - 9,746.3
 
-``signoff.csv`` holds R4's figures as the sign-off command's ``--record`` option wrote them.
+   * - R7
+     - 8f63ab9
+     - clean ``make signoff``, PASS; design frozen
+     - 60,944
+     - +91.0
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 9,746.6
+   * - R8
+     - 8f63ab9
+     - ``signoff --release`` on R7's layout, PASS
+     - 60,944
+     - +91.0
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 9,746.6
+@MORE_ROWS@
+``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote: R4's, with the
+timing figures renewed on R7's layout before R7 and the ECO configuration's from E1.
 
 Records
 -------
@@ -97,3 +120,5 @@ Records
    r4_signoff_pass
    r5_clean_signoff
    r6_final_signoff
+   r7_closure
+   eco_punt
