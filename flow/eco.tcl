@@ -299,7 +299,8 @@ hold_frozen PLACED
 
 # SCAN
 # A new scan flop takes its scan enable from the nearest frozen scan flop and joins that flop's chain just
-# ahead of it.
+# ahead of it. Every scan flop inverts, so an inverter after the new flop on the scan path alone keeps the
+# chain's polarity, which the frozen chain ends were set for.
 proc nearest_scan_flop {inst} {
   lassign [$inst getLocation] x y
   set best ""
@@ -318,6 +319,7 @@ proc nearest_scan_flop {inst} {
   return $best
 }
 
+set scan_inverters {}
 foreach inst $new_cells {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set next_flop [nearest_scan_flop $inst]
@@ -328,11 +330,23 @@ foreach inst $new_cells {
   set chain_net [[$next_flop findITerm SI] getNet]
   [$next_flop findITerm SI] disconnect
   [$inst findITerm SI] connect $chain_net
-  [$next_flop findITerm SI] connect [[$inst findITerm QN] getNet]
+  set name [db_name eco_scan_[llength $scan_inverters]]
+  set inverter [odb::dbInst_create $block [$db findMaster $scan_inverter] $name]
+  set scan_net [odb::dbNet_create $block $name]
+  [$inverter findITerm A] connect [[$inst findITerm QN] getNet]
+  [$inverter findITerm Y] connect $scan_net
+  [$next_flop findITerm SI] connect $scan_net
+  $inverter setLocation {*}[$inst getLocation]
+  $inverter setPlacementStatus PLACED
+  lappend scan_inverters $inverter
   touch $chain_net
+  touch $scan_net
   touch [[$inst findITerm QN] getNet]
   puts "ECO scan: [$inst getName] joins the chain ahead of [$next_flop getName]"
 }
+
+set new_cells [concat $new_cells $scan_inverters]
+global_connect
 
 # TIMING REPAIR
 # Only the new logic's paths can fail. Frozen cells keep their sizes and repair may buffer only the nets that

@@ -86,14 +86,15 @@ except = ["_075749_", "_075750_"]
 reason = "_075749_ and _075750_ were the buffers that tied m_axis_tuser[9] and [10] to 0; the punt flag and the reason code's low bit drive those ports now"
 
 # The patch synthesizes to 31 cells, 7 registers and 24 cells of their cones (scripts/eco_cones.py). The two
-# outputs that it drives get a port buffer each, and each of the 7 registers' data and scan inputs may take
-# one hold cell, so at most 31 + 2 + 14 = 47 cells are added.
+# outputs that it drives get a port buffer each, each of the 7 registers gets an inverter on its scan path
+# to keep its chain's polarity, and each register's data and scan inputs may take one hold cell, so at most
+# 31 + 2 + 7 + 14 = 54 cells are added.
 [[goal]]
 figure = "cells_added"
-max = 47
+max = 54
 
 # Every added cell drives one net and joins at most two frozen ones (a clock, scan or data source), so at
-# most 3 x 47 = 141 nets are routed again.
+# most 3 x 54 = 162 nets are routed again.
 [[goal]]
 figure = "nets_rerouted"
-max = 141
+max = 162
