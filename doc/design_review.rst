@@ -243,7 +243,9 @@ the ECO script as well.
      - The ECO script creates each new register as its scan twin
        (``SDFHx1``), takes its scan enable from the nearest frozen scan flop
        on the same clock net and splices it into that flop's chain just
-       ahead of it.
+       ahead of it, with an inverter after it on the scan path. Without the
+       inverter the own scan shift check failed on the ECO layout, where
+       chain 10 took one new flop and so inverted.
      - the ECO sign-off's scan shift check on the ECO layout
    * - P4
      - The free area beside the adjacency macro gets no new bit, because the

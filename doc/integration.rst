@@ -109,5 +109,6 @@ Test
   100 MHz on both clocks, and ``scan_en`` is a timed input in it: the tester may change it up to 2.0 ns
   after either clock's edge and must hold it through that cycle. Its tree starts with a port buffer and a
   delay cell, so that the SE pins beside the pin still meet hold when it changes right at the edge.
-- The ECO's seven new flops are scan flops, each spliced into the chain of its nearest frozen neighbour,
-  so those chains are one flop longer in the ECO database.
+- The ECO's seven new flops are scan flops, each spliced into the chain of its nearest frozen neighbour
+  with an inverter after it on the scan path, so those chains are one flop longer in the ECO database and
+  keep their polarity.

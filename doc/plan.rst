@@ -936,7 +936,8 @@ size. The script works in this order:
   same clock gate, so the change adds no clock gate and no tree buffer
 * each new scan flop takes its scan enable from the nearest frozen scan flop
   on the same clock net and is spliced into that flop's chain just ahead of
-  it
+  it, with an inverter of its own on the scan path, because every scan flop
+  inverts and the frozen chain ends were set for each chain's polarity
 * setup and hold are repaired only on nets that reach a new cell, hold in
   both the functional and the shift mode, and the cells that repair adds are
   legalized like the new ones
