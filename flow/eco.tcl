@@ -330,9 +330,9 @@ foreach inst $new_cells {
   set chain_net [[$next_flop findITerm SI] getNet]
   [$next_flop findITerm SI] disconnect
   [$inst findITerm SI] connect $chain_net
-  set name [db_name eco_scan_[llength $scan_inverters]]
-  set inverter [odb::dbInst_create $block [$db findMaster $scan_inverter] $name]
-  set scan_net [odb::dbNet_create $block $name]
+  set index [llength $scan_inverters]
+  set inverter [odb::dbInst_create $block [$db findMaster $scan_inverter] eco_scan_inverter_$index]
+  set scan_net [odb::dbNet_create $block eco_scan_net_$index]
   [$inverter findITerm A] connect [[$inst findITerm QN] getNet]
   [$inverter findITerm Y] connect $scan_net
   [$next_flop findITerm SI] connect $scan_net
