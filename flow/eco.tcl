@@ -259,6 +259,57 @@ foreach inst $new_cells {
     lappend waiting $inst
   }
 }
+
+# SCAN
+# Once the new registers stand on their clock siblings, each takes its scan enable from the nearest frozen
+# scan flop and joins that flop's chain just ahead of it. Every scan flop inverts, so an inverter after the
+# new flop on the scan path alone keeps the chain's polarity, which the frozen chain ends were set for. The
+# inverters are placed with the other new cells.
+proc nearest_scan_flop {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_gap 0
+  foreach name $::frozen_cells {
+    set other [$::block findInst $name]
+    if {$other eq "NULL" || ![string match SDF* [[$other getMaster] getName]]} continue
+    if {[[[$other findITerm CLK] getNet] getName] ne [[[$inst findITerm CLK] getNet] getName]} continue
+    lassign [$other getLocation] other_x other_y
+    set gap [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $other
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+set scan_inverters {}
+foreach inst $new_cells {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set next_flop [nearest_scan_flop $inst]
+  if {$next_flop eq ""} {
+    error "eco: no frozen scan flop shares the clock of [$inst getName]"
+  }
+  [$inst findITerm SE] connect [[$next_flop findITerm SE] getNet]
+  set chain_net [[$next_flop findITerm SI] getNet]
+  [$next_flop findITerm SI] disconnect
+  [$inst findITerm SI] connect $chain_net
+  set index [llength $scan_inverters]
+  set inverter [odb::dbInst_create $block [$db findMaster $scan_inverter] eco_scan_inverter_$index]
+  set scan_net [odb::dbNet_create $block eco_scan_net_$index]
+  [$inverter findITerm A] connect [[$inst findITerm QN] getNet]
+  [$inverter findITerm Y] connect $scan_net
+  [$next_flop findITerm SI] connect $scan_net
+  lappend scan_inverters $inverter
+  touch $chain_net
+  touch $scan_net
+  touch [[$inst findITerm QN] getNet]
+  puts "ECO scan: [$inst getName] joins the chain ahead of [$next_flop getName]"
+}
+
+set new_cells [concat $new_cells $scan_inverters]
+set waiting [concat $waiting $scan_inverters]
+
 for {set pass 0} {$pass < 8 && [llength $waiting]} {incr pass} {
   set still {}
   foreach inst $waiting {
@@ -296,56 +347,6 @@ proc hold_frozen {status} {
 hold_frozen LOCKED
 detailed_placement
 hold_frozen PLACED
-
-# SCAN
-# A new scan flop takes its scan enable from the nearest frozen scan flop and joins that flop's chain just
-# ahead of it. Every scan flop inverts, so an inverter after the new flop on the scan path alone keeps the
-# chain's polarity, which the frozen chain ends were set for.
-proc nearest_scan_flop {inst} {
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_gap 0
-  foreach name $::frozen_cells {
-    set other [$::block findInst $name]
-    if {$other eq "NULL" || ![string match SDF* [[$other getMaster] getName]]} continue
-    if {[[[$other findITerm CLK] getNet] getName] ne [[[$inst findITerm CLK] getNet] getName]} continue
-    lassign [$other getLocation] other_x other_y
-    set gap [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $other
-      set best_gap $gap
-    }
-  }
-  return $best
-}
-
-set scan_inverters {}
-foreach inst $new_cells {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set next_flop [nearest_scan_flop $inst]
-  if {$next_flop eq ""} {
-    error "eco: no frozen scan flop shares the clock of [$inst getName]"
-  }
-  [$inst findITerm SE] connect [[$next_flop findITerm SE] getNet]
-  set chain_net [[$next_flop findITerm SI] getNet]
-  [$next_flop findITerm SI] disconnect
-  [$inst findITerm SI] connect $chain_net
-  set index [llength $scan_inverters]
-  set inverter [odb::dbInst_create $block [$db findMaster $scan_inverter] eco_scan_inverter_$index]
-  set scan_net [odb::dbNet_create $block eco_scan_net_$index]
-  [$inverter findITerm A] connect [[$inst findITerm QN] getNet]
-  [$inverter findITerm Y] connect $scan_net
-  [$next_flop findITerm SI] connect $scan_net
-  $inverter setLocation {*}[$inst getLocation]
-  $inverter setPlacementStatus PLACED
-  lappend scan_inverters $inverter
-  touch $chain_net
-  touch $scan_net
-  touch [[$inst findITerm QN] getNet]
-  puts "ECO scan: [$inst getName] joins the chain ahead of [$next_flop getName]"
-}
-
-set new_cells [concat $new_cells $scan_inverters]
 global_connect
 
 # TIMING REPAIR
