@@ -104,7 +104,16 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 0
      - 9,746.6
-@MORE_ROWS@
+   * - E1
+     - 0449122
+     - ECO on R7's database, sign-off PASS
+     - 60,986
+     - +90.8
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 9,751.8
 ``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote: R4's, with the
 timing figures renewed on R7's layout before R7 and the ECO configuration's from E1.
 

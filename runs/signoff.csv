@@ -15,3 +15,19 @@ molokai,setup_slack_ns,0.091011
 molokai,synth_cells,45951
 molokai,timed_endpoints,86518
 molokai,wire_length_um,513057
+molokai_eco,bench_cycles,26303
+molokai_eco,bench_ingress_gbps,487.6
+molokai_eco,bench_latency_cycles,13
+molokai_eco,cell_area_um2,9751.76
+molokai_eco,core_area_um2,35917.6
+molokai_eco,die_area_um2,36746.2
+molokai_eco,excepted_endpoints,17709
+molokai_eco,exceptions,7
+molokai_eco,hold_slack_ns,0.006599
+molokai_eco,max_delays_ns,1
+molokai_eco,period_ns,1
+molokai_eco,power_mw,98.284
+molokai_eco,setup_slack_ns,0.090815
+molokai_eco,synth_cells,46093
+molokai_eco,timed_endpoints,86557
+molokai_eco,wire_length_um,514016

@@ -8,53 +8,71 @@ SRH, relooks up the egress next hop in a 256x64 adjacency table, and sends the r
 the egress next hop in its sideband. Tables, the epoch flip and the counters sit on a 16-bit register ring
 on its own 200 MHz clock. The block is one flat ASAP7 layout, `molokai`, at 1.0 GHz with 15 SRAM macros.
 
+The design is frozen at commit 8f63ab9. The late change, which marks a packet for punt in
+`m_axis_tuser[12:9]` when its egress next hop is also down at the recheck, is an ECO on the frozen routed
+database: the frozen sources stay as they are and `make` applies the patches in `eco/` to a copy.
+
 ![Routed layout: the packet band above, the SRAM strip along the south edge](doc/images/molokai_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), what the ports and registers show is
-[doc/interface.rst](doc/interface.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the reviews are in [doc/design_review.rst](doc/design_review.rst),
+and [doc/integration.rst](doc/integration.rst) lists the hand-off views of both databases.
 
 ## Targets and results
 
 Figures are sign-off's, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and extracted parasitics unless
-noted. Each names the commit and the run in [runs/](runs/index.rst) that made it. R4 was the first sign-off
-pass; R6, `make signoff` from a clean checkout of commit 96c0c7f, passed again with every main figure
-unchanged.
+noted. Each names the run in [runs/](runs/index.rst) that made it and that run's commit.
 
-| target | limit | measured | commit, run |
+| target | limit | frozen (R7, 8f63ab9) | ECO (E1, 0449122) |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz | +92.5 ps (func, SS); +683 ps in shift | 93f35dd, R4 |
-| hold, 8 ps uncertainty | at SS and FF | +18.6 ps (SS), +5.9 ps (FF) | 93f35dd, R4 |
-| ring clock | 200 MHz, 150 ps uncertainty | met within the slack figures above | 93f35dd, R4 |
-| clock insertion, skew | at most 350 ps, 80 ps | 230.8 ps mean, 279.3 ps at the latest pin; skew 29.9 ps (39.5 ps with the SRAM pins) | 93f35dd, R4 and own check |
-| port budgets | in 400, out 450, events 550, ring 2,000 ps | met (sdc, slack and clocks checks) | 93f35dd, R4 |
-| SLVT share | at most 28% of cells | 0.43% | 93f35dd, own check |
-| outline | 1.25:1 at 54% | 214.326 x 171.450 um die, 53.95% at the floorplan, 60.89% routed | 93f35dd, R4 |
-| static IR drop | 2% per rail | 0.57% at SS | 93f35dd, R4 |
-| routing, DRC, LVS | clean, signals on M1 to M7, power on M8 and M9 | 0 router and 0 DRC violations, LVS clean, signals on M2 to M7 | 93f35dd, R4 |
-| ingress throughput | at least 400 Gb/s | 487.8 Gb/s on the workload run | 93f35dd, R4 |
-| first beat in to first beat out | at most 16 cycles | 13 cycles | 93f35dd, R4 |
-| placed cells | about 50,000 (estimate) | 60,941; 50,060 before the tree and hold padding | 93f35dd, R4 |
-| SKID_DEPTH | 4 to 12 | 4, the depth nearest 50,000 cells | f9ea200, R1 |
+| core clock, setup | 1.0 GHz | +91.0 ps (func, SS); +680.8 ps in shift | +90.8 ps (func, SS); +680.8 ps in shift |
+| hold, 8 ps uncertainty | at SS and FF | +16.6 ps (SS), +6.6 ps (FF), both modes | +18.2 ps (SS), +6.6 ps (FF), both modes |
+| ring clock | 200 MHz, 150 ps uncertainty | met within the slack figures above | met within the slack figures |
+| clock insertion, skew | at most 350 ps, 80 ps | 230.6 ps mean, skew 30.0 ps, port skew 23.5 ps | 230.6 ps mean, skew 30.0 ps, port skew 23.5 ps |
+| port budgets | in 400, out 450, events 550, ring 2,000 ps; 2,000 ps in shift | met (sdc, slack and clocks checks) | met |
+| scan enable in shift | settles within the shift period | latest SE pin 3,807 ps after the edge at SS (2,000 ps of it the input budget), hold +56.1 ps at FF (own report) | latest SE pin 3,807.5 ps at SS, hold +56.1 ps at FF (own report) |
+| SLVT share | at most 28% of cells | 0.43% (own check) | 0.43% (own check) |
+| outline | 1.25:1 at 54%, fixed at RTL freeze | 214.326 x 171.450 um die (36,746 um2), 53.95% at the floorplan, 60.89% routed | same outline, 60.91% routed |
+| static IR drop | 2% per rail | 0.57% at SS | 0.57% at SS |
+| routing, DRC, LVS | clean, signals on M1 to M7, power on M8 and M9 | 0 router and 0 DRC violations, LVS clean, signals on M2 to M7 | 0 router and 0 DRC violations, LVS clean |
+| power | estimate | 98.2 mW (SS, workload) | 98.3 mW (SS, workload with punted packets) |
+| ingress throughput | at least 400 Gb/s | 487.8 Gb/s on the workload run | 487.6 Gb/s, punted packets included |
+| first beat in to first beat out | at most 16 cycles | 13 cycles | 13 cycles |
+| placed cells | about 50,000 (estimate) | 60,944: 45,951 synthesized, 49,510 placed before the tree, 9,787 hold cells | 60,986 |
+| SKID_DEPTH | 4 to 12 | 4, the depth nearest 50,000 cells (R1, f9ea200) | 4 |
+| ECO size | cells_added at most 47, nets_rerouted at most 141 (ECO goals) | not applicable | 44 cells added, 2 removed, 0 resized, 0 moved, 84 nets rerouted |
 
 The block is flat, so flat timing across a hierarchy does not apply. The SRAM macros have typical timing
 views only, so every path through them is an estimate.
 
 ## Status
 
-Signed off: `make signoff` from a clean checkout of commit 96c0c7f gave SIGNOFF PASS (29 checks) and every
-own check passed (run R6). The figures above come from R4 (commit 93f35dd) and are reproduced exactly by
-R5 and R6.
+Frozen design: `make signoff` from a clean checkout of commit 8f63ab9 gave SIGNOFF PASS (28 checks) and
+every own check passed (run R7), and `signoff run --release` on that layout passed with nothing held open
+(run R8). From that commit on the RTL, constraints and scripts stay as they are, so `make` rebuilds the
+frozen database, and the late change is made only as an ECO.
 
-Done: the specification, reference model, RTL and testbench; constraints for both modes; the flow from
-synthesis through scan, placement, clock tree and routing to GDS and the hand-off views; the full sign-off;
-RTL and outline freeze at commit c019f0a (runs/rtl_freeze.rst); the cases of the second review of the
-plan, each in doc/design_review.rst with the run that covers it.
+Late change: the ECO on the frozen database (`make eco`, commit 0449122) gave SIGNOFF PASS with its own
+configuration, `signoff/molokai_eco.toml` (29 checks, run E1), and every own check passed on the ECO
+layout. It adds 44 cells, removes 2 and moves or resizes none, and routes 84 nets again. The ECO netlist is
+proved equal to the patched RTL. [runs/eco_punt.rst](runs/eco_punt.rst) counts the changes and gives
+the figures before and after.
 
-Open, in [signoff/pending](signoff/pending): two control mutants survive that change nothing at the
-ports; the placed cell count is 22% above the plan's estimate of about 50,000, mostly hold padding; the
-locked limits plan 100,000 cells against the requirements' 50,000. The plan's M8 mesh over the macros was
-not built (doc/integration.rst says why), and the late change that marks packets for punt has not been
-started.
+Release 1.0: `make signoff` from a clean checkout of the release commit and `signoff run --release` on
+both configurations make run R9, recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
+
+Done: the specification, reference model, RTL and testbench; constraints for both modes, with the scan
+enable timed in shift; the flow from synthesis through scan, placement, clock tree and routing to GDS and
+the hand-off views of both databases; the full sign-off of both; the late change's specification, its
+review, patches, ECO stage and records; every case of the design reviews in doc/design_review.rst with the
+test or run that covers it.
+
+Open, in [signoff/pending](signoff/pending) with their figures: two control mutants (104 and 105) survive
+and change nothing at the ports; the block has 60,944 placed cells against the plan's estimate of about
+50,000, of which 9,787 are hold cells, two thirds of them on the scan inputs. Also open: the plan's M8
+mesh over the macros was not built (doc/integration.rst says why), and the SRAM clocks, which arrive after
+their drivers, are left for a later revision (run R7 gives the change and its expected figures). No check
+bounds a new ECO register's distance from its clock leaf, and no test moves the recheck with stalls.
 
 ## Building and testing
 
@@ -65,12 +83,13 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks, the model's self-check, synthesis through legal placement, the floorplan and scan check, the equivalence proof of the placed netlist, and the early sign-off |
+| `make ci` | the test command: sign-off function checks of both configurations, the model's self-check, synthesis through legal placement, the floorplan and scan check, the equivalence proof of the placed netlist, and the early sign-off |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make place_report` | floorplan, power grid, taps, scan swap, placement and stitching, with a timing summary |
 | `make equivalence_placed` | the placed netlist with its scan chains proved equal to the RTL |
-| `make gds` | clock tree, routing, fill and the GDS in `build/layout/` |
-| `make views` | the hand-off views: SPEF, Liberty for the slow and fast corners, abstract LEF and SDC |
-| `make signoff` | the whole block to GDS, the `signoff` command and the project's own checks (scan shift, four-state reset, SLVT share, outline, clock tree) |
+| `make gds` | clock tree, routing, fill and the GDS of the frozen block in `build/layout/` |
+| `make eco` | the late change: patched sources, their synthesis, the ECO on the frozen routed database, its GDS, pictures, views and equivalence proof, in `build/eco/` |
+| `make views` | the hand-off views of both databases: netlist with scan, abstract LEF, Liberty and SPEF for the slow and fast corners, SDC for each mode |
+| `make signoff` | both databases from the sources to GDS and views, the `signoff` command on both configurations and the project's own checks on both layouts (scan shift, four-state reset, SLVT share, outline, clock tree) |
 
 `.ci/run` installs what it needs and calls `make ci`.
