@@ -1038,6 +1038,11 @@ The figures above that runs have since measured:
        6,216 pad scan inputs, 1,906 other register inputs, 1,223 registers
        fed from input ports and 442 SRAM inputs
      - R7
+   * - late change, 3 + ``SKID_DEPTH`` flops beside their groups
+     - 7 registers and 24 cone cells synthesized; 44 cells added (with 2 port
+       buffers, 7 scan inverters and 4 hold cells), 2 removed, none moved,
+       84 nets routed again; setup +90.8 ps at SS, hold +6.6 ps at FF
+     - E1
    * - logic power and IR drop
      - 98.2 mW, 0.57% at SS
      - R4
