@@ -92,4 +92,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is th
 | `make views` | the hand-off views of both databases: netlist with scan, abstract LEF, Liberty and SPEF for the slow and fast corners, SDC for each mode |
 | `make signoff` | both databases from the sources to GDS and views, the `signoff` command on both configurations and the project's own checks on both layouts (scan shift, four-state reset, SLVT share, outline, clock tree) |
 
-`.ci/run` installs what it needs and calls `make ci`.
+`.ci/run` installs what it needs and calls `make ci`, which took about 12 minutes on a clean clone here,
+the late change's function checks included.
