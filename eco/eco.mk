@@ -70,7 +70,7 @@ ECO_IMAGE_FILE := $(ECO_LAYOUT_DIR)/reports/eco_cells.png
 eco_gds: $(ECO_GDS_STAMP)
 eco_image: $(ECO_IMAGE_STAMP)
 eco_route_image: $(ECO_ROUTE_IMAGE_STAMP)
-views: $(ECO_VIEWS_STAMP)
+views: $(ECO_VIEWS_STAMP) $(ECO_GDS_STAMP)
 
 $(ECO_GDS_STAMP): $(ECO_LAYOUT_STAMP) FORCE
 	$(call stage,$(ECO_LAYOUT_DIR)/final.def $(CELL_GDS) $(GDS_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt,\

@@ -78,8 +78,8 @@ $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP) FORCE
 	    $(call layout,route))
 
 # HAND-OFF VIEWS
-# Parasitics, a timing view for each corner, the abstract and the constraints as read. The SDC leaves its
-# port drivers out (MOLOKAI_VIEWS), and each corner has a session of its own.
+# The GDS, parasitics, a timing view for each corner, the abstract, the netlist and the constraints as read.
+# The SDC leaves its port drivers out (MOLOKAI_VIEWS), and each corner has a session of its own.
 VIEWS_STAMP := $(LAYOUT_DIR)/views/inputs.sha
 
 # $(call view,CORNER,LAYOUT_DIR[,MODE]): one session; a mode other than func writes its constraints alone.
@@ -92,7 +92,7 @@ views = mkdir -p $(1)/views && $(call view,slow,$(1)) && $(call view,fast,$(1)) 
 view_files = $(addprefix $(1)/views/$(TOP),.v .lef _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 
 .PHONY: views
-views: $(VIEWS_STAMP)
+views: $(VIEWS_STAMP) $(GDS_STAMP)
 
 $(VIEWS_STAMP): $(ROUTE_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
