@@ -38,9 +38,9 @@ noted. Each names the run in [runs/](runs/index.rst) that made it and that run's
 | power | estimate | 98.2 mW (SS, workload) | 98.3 mW (SS, workload with punted packets) |
 | ingress throughput | at least 400 Gb/s | 487.8 Gb/s on the workload run | 487.6 Gb/s, punted packets included |
 | first beat in to first beat out | at most 16 cycles | 13 cycles | 13 cycles |
-| placed cells | about 50,000 (estimate) | 60,944: 45,951 synthesized, 49,510 placed before the tree, 9,787 hold cells | 60,986 |
+| placed cells | about 50,000 (estimate) | 60,944: 45,951 synthesized, 49,510 placed before the tree, 9,787 hold cells | 60,986: the frozen cells, 44 added, 2 removed |
 | SKID_DEPTH | 4 to 12 | 4, the depth nearest 50,000 cells (R1, f9ea200) | 4 |
-| ECO size | cells_added at most 47, nets_rerouted at most 141 (ECO goals) | not applicable | 44 cells added, 2 removed, 0 resized, 0 moved, 84 nets rerouted |
+| ECO size | cells_added at most 54, nets_rerouted at most 162 (the ECO configuration's goals) | not applicable | 44 cells added, 2 removed, 0 resized, 0 moved, 84 nets rerouted |
 
 The block is flat, so flat timing across a hierarchy does not apply. The SRAM macros have typical timing
 views only, so every path through them is an estimate.
@@ -72,7 +72,10 @@ and change nothing at the ports; the block has 60,944 placed cells against the p
 50,000, of which 9,787 are hold cells, two thirds of them on the scan inputs. Also open: the plan's M8
 mesh over the macros was not built (doc/integration.rst says why), and the SRAM clocks, which arrive after
 their drivers, are left for a later revision (run R7 gives the change and its expected figures). No check
-bounds a new ECO register's distance from its clock leaf, and no test moves the recheck with stalls.
+bounds a new ECO register's distance from its clock leaf, and no test moves the recheck with stalls. The
+ECO places its new cells beside the registers that they travel with, not in the free area beside the
+adjacency macro: the punt decision is the frozen recheck register there, and the bits that the change
+adds belong to the rewrite, realigner and skid stages (runs/eco_punt.rst, placement).
 
 ## Building and testing
 
