@@ -114,6 +114,16 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 0
      - 9,751.8
+   * - R9
+     - 92371f6
+     - release 1.0: clean ``make signoff`` of both, PASS; ``--release`` on both
+     - 60,944 and 60,986
+     - +91.0 and +90.8
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 9,746.6 and 9,751.8
 ``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote: R4's, with the
 timing figures renewed on R7's layout before R7 and the ECO configuration's from E1.
 
@@ -131,3 +141,4 @@ Records
    r6_final_signoff
    r7_closure
    eco_punt
+   release_1_0

@@ -389,17 +389,54 @@ Global route
 
 The global route leaves no gcell edge short of real tracks, but 537 edges exceed the capacity that the
 layer adjustment of 0.25 leaves by 594 tracks in all, 568 of them on M6. The runs table counts overflow
-against the real tracks, so it shows 0. From the stage log::
+against the real tracks, so it shows 0. From the stage's congestion report:
 
-  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-  M2              548106         91100           16.62%             1 /  0 / 13
-  M3              808725        185572           22.95%             0 /  1 /  6
-  M4              634958        218367           34.39%             1 /  0 /  5
-  M5              876468        112905           12.88%             0 /  1 /  1
-  M6              610233        208373           34.15%             2 /  0 / 568
-  M7              596277         76564           12.84%             0 /  1 /  1
-  Total          4074767        892881           21.91%             4 /  3 / 594
-  [INFO GRT-9011] Tightest area (151.6, 12.5) (153.9, 14.8) um: 106% of what detailed routing can fill; 0.1% of the die is above 100%.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resource
+     - demand
+     - usage
+     - over the adjusted capacity (max H / max V / total)
+   * - M2
+     - 548,106
+     - 91,100
+     - 16.62%
+     - 1 / 0 / 13
+   * - M3
+     - 808,725
+     - 185,572
+     - 22.95%
+     - 0 / 1 / 6
+   * - M4
+     - 634,958
+     - 218,367
+     - 34.39%
+     - 1 / 0 / 5
+   * - M5
+     - 876,468
+     - 112,905
+     - 12.88%
+     - 0 / 1 / 1
+   * - M6
+     - 610,233
+     - 208,373
+     - 34.15%
+     - 2 / 0 / 568
+   * - M7
+     - 596,277
+     - 76,564
+     - 12.84%
+     - 0 / 1 / 1
+   * - total
+     - 4,074,767
+     - 892,881
+     - 21.91%
+     - 4 / 3 / 594
+
+The tightest area, (151.6, 12.5) to (153.9, 14.8) um, is at 106% of what detailed routing can fill, and
+0.1% of the die is above 100%.
 
 Of the 530 gcells in the congestion report, 457 lie over the repair macros (x 110 to 150 um, mostly below
 y = 25 um), 33 in the SID 1 and SID 2 repair channels, 34 along the south edge and 6 at the rewrite stage.

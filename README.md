@@ -58,8 +58,10 @@ layout. It adds 44 cells, removes 2 and moves or resizes none, and routes 84 net
 proved equal to the patched RTL. [runs/eco_punt.rst](runs/eco_punt.rst) counts the changes and gives
 the figures before and after.
 
-Release 1.0: `make signoff` from a clean checkout of the release commit and `signoff run --release` on
-both configurations make run R9, recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
+Release 1.0 is commit 92371f6. `make signoff` from a clean checkout of it gave SIGNOFF PASS on both
+configurations and every own check passed on both layouts (15 steps passed, 0 failed), with every figure
+equal to R7's and E1's, and `signoff run --release` @RELEASE_BOTH@ (run R9,
+[runs/release_1_0.rst](runs/release_1_0.rst)).
 
 Done: the specification, reference model, RTL and testbench; constraints for both modes, with the scan
 enable timed in shift; the flow from synthesis through scan, placement, clock tree and routing to GDS and
