@@ -60,7 +60,7 @@ the figures before and after.
 
 Release 1.0 is commit 92371f6. `make signoff` from a clean checkout of it gave SIGNOFF PASS on both
 configurations and every own check passed on both layouts (15 steps passed, 0 failed), with every figure
-equal to R7's and E1's, and `signoff run --release` @RELEASE_BOTH@ (run R9,
+equal to R7's and E1's, and `signoff run --release` passed on both with nothing held open (run R9,
 [runs/release_1_0.rst](runs/release_1_0.rst)).
 
 Done: the specification, reference model, RTL and testbench; constraints for both modes, with the scan
