@@ -45,9 +45,11 @@ clock_tree_synthesis \
 report_cts -out_file $report_dir/cts.rpt
 
 # HANG THE SRAMS
-# Each macro gets a buffer of its own on the branch net that feeds the leaf buffer of the nearest register
-# on the ungated tree, so that it sees about the register's latency. The buffer stands beside the branch's
-# driver and drives the macro's long wire itself, which keeps that wire off the branch.
+# Each macro gets a buffer of its own on the ungated tree near its nearest register, taken from the input net
+# of that register's branch driver, one level above the branch that feeds the register's leaf buffer. The
+# macro's own buffer and long wire then add about one tree level, and it sees about the register's latency
+# instead of one level more, which its reads can spare and its hold repair cannot. The buffer stands beside
+# the tap's driver and drives the macro's wire itself, which keeps that wire off the tree.
 proc clock_driver {net} {
   set driver [odb::dbNet_getFirstOutput $net]
   if {$driver eq "NULL"} {
@@ -108,6 +110,10 @@ foreach entry $macro_clocks {
   }
 
   set branch_net [[$nearest findITerm A] getNet]
+  set branch_driver [clock_driver $branch_net]
+  if {$branch_driver ne "" && [[$branch_driver getMaster] getName] in $tree_buffers} {
+    set branch_net [[$branch_driver findITerm A] getNet]
+  }
   set name [string map {\\ {} . _ [ _ ] {}} [$macro getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$name]
   set net [odb::dbNet_create $block clknet_macro_$name]
@@ -122,8 +128,10 @@ foreach entry $macro_clocks {
     $buffer setLocation {*}[$branch_driver getLocation]
   }
   $buffer setPlacementStatus PLACED
-  puts "CTS [$macro getName] on the branch of [$nearest getName], [format %.1f [expr {double($nearest_gap) / $dbu}]] um from its pin"
+  puts "CTS [$macro getName] on [$branch_net getName], above [$nearest getName], [format %.1f [expr {double($nearest_gap) / $dbu}]] um from its pin"
 }
+
+source $flow_dir/scan_restitch.tcl
 global_connect
 detailed_placement
 

@@ -57,7 +57,7 @@ $(SCAN_STAMP): $(TAPS_STAMP) FORCE
 	    $(LAYOUT_DIR)/4_scan.odb $(LAYOUT_DIR)/4_scan.def,$(call layout,scan))
 
 $(PLACE_STAMP): $(SCAN_STAMP) FORCE
-	$(call stage,$(LAYOUT_DIR)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
+	$(call stage,$(LAYOUT_DIR)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
 	    $(PNR_VERSION),$(LAYOUT_DIR)/5_place.odb $(PLACED_DEF),$(call layout,place))
 
 $(REPORT_STAMP): $(PLACE_STAMP) FORCE
@@ -65,7 +65,7 @@ $(REPORT_STAMP): $(PLACE_STAMP) FORCE
 	    $(LAYOUT_DIR)/reports/placed_summary.txt,$(call layout,report))
 
 $(CTS_STAMP): $(PLACE_STAMP) FORCE
-	$(call stage,$(LAYOUT_DIR)/5_place.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	$(call stage,$(LAYOUT_DIR)/5_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
 	    $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_DIR)/6_cts.def,$(call layout,cts))
 
 $(GLOBAL_ROUTE_STAMP): $(CTS_STAMP) FORCE
