@@ -90,7 +90,7 @@ $(ECO_IMAGE_STAMP): $(ECO_LAYOUT_STAMP) FORCE
 	    flow/eco_image.tcl > $(ECO_LAYOUT_DIR)/eco_image/eco_image.log 2>&1 && test -s $(ECO_IMAGE_FILE))
 
 $(ECO_VIEWS_STAMP): $(ECO_LAYOUT_STAMP) FORCE
-	$(call stage,$(ECO_LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	$(call stage,$(ECO_LAYOUT_DIR)/final.odb $(VIEW_INPUTS) $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
 	    $(call view_files,$(ECO_LAYOUT_DIR)),$(call views,$(ECO_LAYOUT_DIR)))
 
 # EQUIVALENCE OF THE ECO NETLIST

@@ -149,7 +149,17 @@ repair_timing -setup -setup_margin $setup_margin
 # The platform bars the delay cells from every repair, but padding hold is what they are for, so hold
 # repair alone may use them.
 unset_dont_use $hold_cells
+# The SRAM inputs lose more hold slack to routing than registers do, so their clock pins carry the difference
+# in margins as extra uncertainty during the repair.
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [sta::db_to_sta_pin [$inst findITerm $macro_clock_pin]]
+  }
+}
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin - $hold_margin}] $macro_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $macro_clock_pins
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

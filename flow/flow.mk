@@ -87,15 +87,22 @@ view = $(LAYOUT_ENV) FLOW_BUILD=$(2) MOLOKAI_VIEWS=1 VIEW_CORNER=$(1) TOP_NAME=$
     $(PNR_RUN) -log $(2)/views/$(1)$(3).log flow/views.tcl > $(2)/views/$(1)$(3).out 2>&1 \
     || { tail -20 $(2)/views/$(1)$(3).out; exit 1; }
 
+# The scan chain order for the tester's pattern generation is traced from the routed netlist.
+scan_order = python3 scripts/scan_chains.py --netlist $(1)/final.v --chains $(SCAN_CHAINS) \
+    --order $(1)/views/$(TOP)_scan_chains.txt > $(1)/views/scan_chains.out 2>&1 || { cat $(1)/views/scan_chains.out; exit 1; }
+
 # $(call views,LAYOUT_DIR)
-views = mkdir -p $(1)/views && $(call view,slow,$(1)) && $(call view,fast,$(1)) && $(call view,slow,$(1),shift)
-view_files = $(addprefix $(1)/views/$(TOP),.v .lef _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+views = mkdir -p $(1)/views && $(call view,slow,$(1)) && $(call view,fast,$(1)) && $(call view,slow,$(1),shift) \
+    && $(call scan_order,$(1))
+view_files = $(addprefix $(1)/views/$(TOP),.v .lef _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef \
+    _scan_chains.txt)
+VIEW_INPUTS := flow/views.tcl scripts/scan_chains.py
 
 .PHONY: views
 views: $(VIEWS_STAMP) $(GDS_STAMP)
 
 $(VIEWS_STAMP): $(ROUTE_STAMP) FORCE
-	$(call stage,$(LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	$(call stage,$(LAYOUT_DIR)/final.odb $(VIEW_INPUTS) $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
 	    $(call view_files,$(LAYOUT_DIR)),$(call views,$(LAYOUT_DIR)))
 
 # PICTURE

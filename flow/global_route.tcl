@@ -38,7 +38,17 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_sdc $::env(FLOW_SDC)
 unset_dont_use $hold_cells
+# The SRAM inputs lose more hold slack to routing than registers do, so their clock pins carry the difference
+# in margins as extra uncertainty during the repair.
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [sta::db_to_sta_pin [$inst findITerm $macro_clock_pin]]
+  }
+}
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin - $hold_margin}] $macro_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $macro_clock_pins
 
 # SCAN ENABLE
 # Case analysis kept scan_en out of the port buffers. In shift mode its pin may change at the mean clock

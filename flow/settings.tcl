@@ -143,7 +143,12 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # TIMING REPAIR
 set setup_margin 5    ;# ps
-set hold_margin  10   ;# ps
+# Hold margins over the constraints' uncertainty, from the loss of hold slack between the global-route estimate
+# and the routed extraction of release 1.0 (make hold_margin): 4.2 ps at most for registers and 10.4 ps for
+# SRAM inputs left near the margin, each with 2 ps of reserve, rounded up.
+set hold_margin  7    ;# ps
+set sram_hold_margin 13   ;# ps
+set clock_hold_uncertainty 8   ;# ps, as in the constraints
 set slew_margin  10   ;# percent of each limit
 set cap_margin   10   ;# percent of each limit
 set hold_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -151,10 +151,39 @@ def read_def(path):
             "direction": direction.group(1) if direction else None,
             "special": "+ SPECIAL" in statement,
         }
-    for statement in def_statements(lines, "NETS"):
-        words = statement.split()
-        design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement)
+    for name, connections in def_net_connections(lines):
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", connections)
     return design
+
+
+def def_net_connections(lines):
+    """Name and connection list of every regular net, without the wiring of a routed DEF."""
+    inside = False
+    name = None
+    for line in lines:
+        if not inside:
+            inside = line.startswith("NETS ")
+            continue
+        if line.startswith("END NETS"):
+            return
+        words = line.split()
+        if name is None:
+            if not words or words[0] != "-":
+                continue
+            name = words[1]
+            words = words[2:]
+            connections = []
+            wired = False
+        if not wired:
+            # The connections end at the first property, before any wiring and its coordinates.
+            head = re.split(r"(?:^| )[+;]", " ".join(words), maxsplit=1)
+            connections.append(head[0])
+            if len(head) > 1:
+                yield name, " ".join(connections)
+                wired = True
+        if line.rstrip().endswith(";"):
+            name = None
+    raise SystemExit("check_floorplan: the DEF has no complete NETS section")
 
 
 def read_netlist_area(path, masters):
@@ -262,9 +291,12 @@ def main():
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"utilization: ({cell_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2 = {100 * utilization:.2f} %"
                  f" from the synthesized netlist")
-    placed_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
-                      for c in components.values() if c["master"] in masters)
-    print(f"INFO placed utilization {100 * placed_area / core_area:.2f} %, {len(components)} instances")
+    # Fill cells of a routed DEF are left out, so the figure compares with the placed one.
+    placed = [c for c in components.values()
+              if c["master"] in masters and masters[c["master"]]["class"] != "CORE SPACER"]
+    placed_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in placed)
+    print(f"INFO placed utilization {100 * placed_area / core_area:.2f} %, {len(placed)} instances"
+          f" and {len(components) - len(placed)} fill cells")
 
     # MACROS
     macros = {name: c for name, c in components.items()
@@ -390,10 +422,10 @@ def main():
         return owner != "PIN" and re.match(r"SDF[HL]x", components[owner]["master"])
 
     def is_repeater(owner):
-        return owner != "PIN" and re.match(r"(BUF|INV|HB)", components[owner]["master"])
+        return owner != "PIN" and re.match(r"(BUF|INV|CKINV|HB)", components[owner]["master"])
 
     def is_inverter(owner):
-        return owner != "PIN" and components[owner]["master"].startswith("INV")
+        return owner != "PIN" and re.match(r"(INV|CKINV)", components[owner]["master"])
 
     def source_of(net):
         """Driver of a net behind any buffers and inverters."""
@@ -434,23 +466,26 @@ def main():
             return pin in async_inputs
         return owner is not None and is_flop(owner) and clocks[owner] != clocks[flop]
 
-    # The next scan input or scan output behind a net, through any repeaters that repair put there.
+    # The next scan input or scan output behind a net, through the port buffers, hold cells and other
+    # repeaters that repair put there.
     def next_scan_point(net, index):
         found = []
-        frontier = [(net, 0)]
-        for _ in range(8):
-            following = []
-            for here, inversions in frontier:
-                for owner, pin in readers.get(here, []):
-                    if owner == "PIN" and pin == f"scan_out[{index}]":
-                        found.append((owner, pin, inversions))
-                    elif owner != "PIN" and pin == "SI" and is_flop(owner):
-                        found.append((owner, pin, inversions))
-                    elif owner != "PIN" and pin == "A" and is_repeater(owner):
-                        out = pin_nets.get((owner, "Y"))
-                        if out:
-                            following.append((out, inversions + (1 if is_inverter(owner) else 0)))
-            frontier = following
+        pending = [(net, 0)]
+        visited = set()
+        while pending:
+            here, inversions = pending.pop()
+            if here in visited:
+                continue
+            visited.add(here)
+            for owner, pin in readers.get(here, []):
+                if owner == "PIN" and pin == f"scan_out[{index}]":
+                    found.append((owner, pin, inversions))
+                elif owner != "PIN" and pin == "SI" and is_flop(owner):
+                    found.append((owner, pin, inversions))
+                elif owner != "PIN" and pin == "A" and is_repeater(owner):
+                    out = pin_nets.get((owner, "Y"))
+                    if out:
+                        pending.append((out, inversions + (1 if is_inverter(owner) else 0)))
         return found
 
     synchronizers = [flop for flop in flops if first_sync_stage(flop)]
@@ -459,6 +494,7 @@ def main():
                  + (plain(synchronizers[0]) if synchronizers else "none"))
 
     chained = set()
+    lengths = {}
     for index in range(SCAN_CHAINS):
         net = pin_nets.get(("PIN", f"scan_in[{index}]"))
         chain = []
@@ -480,6 +516,7 @@ def main():
         report.check(ok, f"scan chain {index}: {len(chain)} flops from scan_in to scan_out")
         if not ok:
             continue
+        lengths[index] = len(chain)
         chained.update(chain)
         want = ring_clock if index == RING_CHAIN else core_clock
         strangers = [flop for flop in chain if clocks[flop] != want]
@@ -489,6 +526,19 @@ def main():
                      f"scan chain {index}: ends on {plain(chain[-1])}, no synchronizer first stage")
         report.check(inversions % 2 == 0, f"scan chain {index}: {inversions} inversions, scan_out follows scan_in")
     report.check(set(flops) == chained, f"scan: {len(chained)} of {len(flops)} scan flops on a chain")
+
+    # CHAIN BALANCE
+    for clock in (core_clock, ring_clock):
+        group = [index for index in range(SCAN_CHAINS) if (index == RING_CHAIN) == (clock == ring_clock)]
+        untraced = [str(index) for index in group if index not in lengths]
+        traced = sorted((lengths[index], index) for index in group if index in lengths)
+        what = f"scan chains on {clock}: lengths differ by at most one flop"
+        if untraced:
+            report.check(False, f"{what}, chain {', '.join(untraced)} not traced")
+            continue
+        (shortest, first), (longest, last) = traced[0], traced[-1]
+        report.check(longest - shortest <= 1,
+                     f"{what}, {shortest} (chain {first}) to {longest} (chain {last}) flops")
     report.check(all(clocks[flop] in (core_clock, ring_clock) for flop in flops),
                  f"scan: every scan flop clocked by {core_clock} or {ring_clock}")
 

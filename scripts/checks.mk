@@ -109,3 +109,28 @@ hold_cells:
 	    $(PNR_RUN) -log $(HOLD_CELLS_DIR)/hold_cells.log scripts/hold_cells.tcl > $(HOLD_CELLS_DIR)/hold_cells.out 2>&1; \
 	    status=$$?; grep -E 'Error' $(HOLD_CELLS_DIR)/hold_cells.out; exit $$status
 	@cat $(HOLD_CELLS_DIR)/summary.txt
+
+# HOLD MARGIN
+# A measurement, not a check: the change in hold slack at the fast corner in functional mode from the estimates
+# that hold repair works with to the routed extraction that sign-off times. One session times the final layout
+# with the clock tree stage's placement estimate and with the extraction, another the global route database
+# with its own routes.
+HOLD_MARGIN_DIR ?= $(CHECKS_DIR)/hold_margin
+HOLD_MARGIN_DB ?= $(LAYOUT_DIR)/final.odb
+HOLD_MARGIN_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/FF.spef
+HOLD_MARGIN_GLOBAL_DB ?= $(LAYOUT_DIR)/7_global_route.odb
+
+# $(call hold_margin_session,STAGE,DATABASE)
+hold_margin_session = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_BUILD=$(HOLD_MARGIN_DIR) FLOW_SDC=$(SDC) \
+    MOLOKAI_MODE=func HOLD_MARGIN_STAGE=$(1) HOLD_MARGIN_DB=$(2) HOLD_MARGIN_SPEF=$(HOLD_MARGIN_SPEF) \
+    HOLD_MARGIN_DIR=$(HOLD_MARGIN_DIR) $(PNR_RUN) -log $(HOLD_MARGIN_DIR)/$(1).log scripts/hold_margin.tcl \
+    > $(HOLD_MARGIN_DIR)/$(1).out 2>&1; status=$$?; grep -E '^HOLD MARGIN|Error' $(HOLD_MARGIN_DIR)/$(1).out; exit $$status
+
+.PHONY: hold_margin
+hold_margin:
+	@mkdir -p $(HOLD_MARGIN_DIR)
+	rm -f $(HOLD_MARGIN_DIR)/endpoints.txt $(HOLD_MARGIN_DIR)/global_route.txt $(HOLD_MARGIN_DIR)/summary.txt
+	$(call hold_margin_session,route,$(HOLD_MARGIN_DB))
+	$(call hold_margin_session,global_route,$(HOLD_MARGIN_GLOBAL_DB))
+	python3 scripts/hold_margin.py --table $(HOLD_MARGIN_DIR)/endpoints.txt \
+	    --global-table $(HOLD_MARGIN_DIR)/global_route.txt --summary $(HOLD_MARGIN_DIR)/summary.txt
