@@ -52,6 +52,8 @@ equivalence = sed -e 's|@TOP@|$(TOP)|g' -e 's|@CHECK_DIR@|$(2)|g' -e 's|@NETLIST
 PNR_TOOL := laypnr
 PNR_VERSION := $(shell $(PNR_TOOL) -version 2>/dev/null)
 PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+# Options of the router's own that the layout stages take where the router offers them.
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # SIMULATION
 SIM_TOOL := poppy
