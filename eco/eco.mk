@@ -51,7 +51,7 @@ ECO_LAYOUT_STAMP := $(ECO_LAYOUT_DIR)/eco/inputs.sha
 eco_layout: $(ECO_LAYOUT_STAMP)
 	@cat $(ECO_LAYOUT_DIR)/reports/routed_summary.txt $(ECO_LAYOUT_DIR)/reports/eco_changes.txt | cut -c1-200
 
-$(ECO_LAYOUT_STAMP): $(ROUTE_STAMP) $(VIEWS_STAMP) $(ECO_PATCH_STAMP) FORCE
+$(ECO_LAYOUT_STAMP): $(FINISH_STAMP) $(VIEWS_STAMP) $(ECO_PATCH_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/views/$(TOP)_slow.spef $(LAYOUT_DIR)/views/$(TOP)_fast.spef \
 	    $(ECO_PATCH) flow/eco.tcl flow/routed_summary.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
 	    $(PNR_VERSION),$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v,\

@@ -375,11 +375,11 @@ report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set ::env(MOLOKAI_MODE) shift
 unset_case_analysis [get_ports $scan_enable_port]
 read_sdc $::env(FLOW_SDC)
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 unset ::env(MOLOKAI_MODE)
 read_sdc $::env(FLOW_SDC)
 set_dont_use $hold_cells

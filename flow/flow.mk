@@ -1,7 +1,7 @@
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own database and DEF into LAYOUT_DIR.
-LAYOUT_SETTINGS := flow/settings.tcl
-LAYOUT_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_BUILD=$(LAYOUT_DIR) \
+LAYOUT_SETTINGS := flow/settings.tcl $(PNR_HOOKS)
+LAYOUT_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_BUILD=$(LAYOUT_DIR) ROUTER_HOOKS=$(PNR_HOOKS) \
     SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC)
 PLACED_DEF := $(LAYOUT_DIR)/5_place.def
 
@@ -20,6 +20,7 @@ IMAGE_STAMP := $(LAYOUT_DIR)/image/inputs.sha
 CTS_STAMP := $(LAYOUT_DIR)/cts/inputs.sha
 GLOBAL_ROUTE_STAMP := $(LAYOUT_DIR)/global_route/inputs.sha
 ROUTE_STAMP := $(LAYOUT_DIR)/route/inputs.sha
+FINISH_STAMP := $(LAYOUT_DIR)/finish/inputs.sha
 GDS_STAMP := $(LAYOUT_DIR)/gds/inputs.sha
 ROUTE_IMAGE_STAMP := $(LAYOUT_DIR)/route_image/inputs.sha
 
@@ -35,7 +36,7 @@ place_report: $(REPORT_STAMP)
 layout_image: $(IMAGE_STAMP)
 cts: $(CTS_STAMP)
 global_route: $(GLOBAL_ROUTE_STAMP)
-route: $(ROUTE_STAMP)
+route: $(FINISH_STAMP)
 	@cat $(LAYOUT_DIR)/reports/routed_summary.txt
 gds: $(GDS_STAMP)
 route_image: $(ROUTE_IMAGE_STAMP)
@@ -73,9 +74,14 @@ $(GLOBAL_ROUTE_STAMP): $(CTS_STAMP) FORCE
 	    $(LAYOUT_DIR)/7_global_route.odb $(LAYOUT_DIR)/7_global_route.def,$(call layout,global_route))
 
 $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP) FORCE
-	$(call stage,$(LAYOUT_DIR)/7_global_route.odb flow/route.tcl flow/routed_summary.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	$(call stage,$(LAYOUT_DIR)/7_global_route.odb flow/route.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	    $(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.def $(LAYOUT_DIR)/8_route.spef,$(call layout,route))
+
+$(FINISH_STAMP): $(ROUTE_STAMP) FORCE
+	$(call stage,$(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.spef flow/finish.tcl flow/routed_summary.tcl \
+	    $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
 	    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/reports/routed_summary.txt,\
-	    $(call layout,route))
+	    $(call layout,finish))
 
 # HAND-OFF VIEWS
 # The GDS, parasitics, a timing view for each corner, the abstract, the netlist and the constraints as read.
@@ -101,7 +107,7 @@ VIEW_INPUTS := flow/views.tcl scripts/scan_chains.py
 .PHONY: views
 views: $(VIEWS_STAMP) $(GDS_STAMP)
 
-$(VIEWS_STAMP): $(ROUTE_STAMP) FORCE
+$(VIEWS_STAMP): $(FINISH_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/final.odb $(VIEW_INPUTS) $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
 	    $(call view_files,$(LAYOUT_DIR)),$(call views,$(LAYOUT_DIR)))
 
@@ -125,7 +131,7 @@ route_picture = rm -f $(1)/reports/routed.png && env QT_QPA_PLATFORM=offscreen P
     timeout 600 $(IMAGE_TOOL) -gui -no_splash flow/route_image.tcl > $(1)/route_image/route_image.log 2>&1 \
     && test -s $(1)/reports/routed.png
 
-$(ROUTE_IMAGE_STAMP): $(ROUTE_STAMP) FORCE
+$(ROUTE_IMAGE_STAMP): $(FINISH_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/final.def flow/route_image.tcl,$(shell $(IMAGE_TOOL) -version 2>/dev/null) $(ROUTE_IMAGE_WIDTH),\
 	    $(ROUTE_IMAGE_FILE),$(call route_picture,$(LAYOUT_DIR)))
 
@@ -149,11 +155,11 @@ gds_merge = rm -f $(1)/final.gds && python3 $(FLOW_HOME)/util/generate_klayout_t
     -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds/gds.log 2>&1 && test -s $(1)/final.gds \
     || { tail -20 $(1)/gds/gds.log; exit 1; }
 
-$(GDS_STAMP): $(ROUTE_STAMP) FORCE
+$(GDS_STAMP): $(FINISH_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/final.def $(CELL_GDS) $(GDS_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt,\
 	    $(shell $(GDS_TOOL) -v 2>/dev/null) $(GDS_EMPTY),$(GDS_FILE),$(call gds_merge,$(LAYOUT_DIR)))
 
 # FLOORPLAN AND SCAN TARGETS
 check_floorplan: $(PLACE_STAMP)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
-	    --settings $(LAYOUT_SETTINGS) --limits signoff/$(TOP).limits.toml --platform $(PLATFORM_DIR)
+	    --settings flow/settings.tcl --limits signoff/$(TOP).limits.toml --platform $(PLATFORM_DIR)

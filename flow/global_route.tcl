@@ -47,7 +47,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin - $hold_margin}] $macro_clock_pins
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 unset_clock_uncertainty -hold $macro_clock_pins
 
 # SCAN ENABLE

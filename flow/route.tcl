@@ -30,19 +30,10 @@ detailed_route \
   -verbose 1
 check_wiring
 
-# FILL
-# Every gap in the rows gets a filler, since the kit's rules need the wells and implants continuous.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# The router's own checker runs again on the filled layout, as sign-off reads it.
-drt::check_drc -output_file $report_dir/final_drc.rpt
-
 # OUTPUT
-# The DEF is written ahead of extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $tap_master $fill_cells] $build_dir/final.v
-
-source $flow_dir/routed_summary.tcl
+# The database is written ahead of extraction, which drops the router's patches. The parasitics go beside it
+# for the hold check that follows.
+write_db $build_dir/8_route.odb
+write_def $build_dir/8_route.def
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/8_route.spef

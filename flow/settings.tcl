@@ -149,9 +149,15 @@ set setup_margin 5    ;# ps
 set hold_margin  7    ;# ps
 set sram_hold_margin 13   ;# ps
 set clock_hold_uncertainty 8   ;# ps, as in the constraints
+set routed_hold_margin 1   ;# ps, for the difference between the router's extraction and sign-off's
 set slew_margin  10   ;# percent of each limit
 set cap_margin   10   ;# percent of each limit
 set hold_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Options of the router's own, from the tools' hooks where the router has them.
+set hold_repair_options {}
+if {[info exists ::env(ROUTER_HOOKS)]} {
+  source $::env(ROUTER_HOOKS)
+}
 set scan_enable_delay_cell HB4xp67_ASAP7_75t_R   ;# at the root of the scan enable tree
 set scan_enable_root_buffer BUFx4_ASAP7_75t_R   ;# drives the tree after the delay cell
 
