@@ -236,6 +236,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/molokai.limits.toml")
+    parser.add_argument("--max-chain-spread", type=int, default=1,
+                        help="most flops by which the chains of one clock may differ")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args()
@@ -532,12 +534,13 @@ def main():
         group = [index for index in range(SCAN_CHAINS) if (index == RING_CHAIN) == (clock == ring_clock)]
         untraced = [str(index) for index in group if index not in lengths]
         traced = sorted((lengths[index], index) for index in group if index in lengths)
-        what = f"scan chains on {clock}: lengths differ by at most one flop"
+        what = (f"scan chains on {clock}: lengths differ by at most "
+                + ("one flop" if args.max_chain_spread == 1 else f"{args.max_chain_spread} flops"))
         if untraced:
             report.check(False, f"{what}, chain {', '.join(untraced)} not traced")
             continue
         (shortest, first), (longest, last) = traced[0], traced[-1]
-        report.check(longest - shortest <= 1,
+        report.check(longest - shortest <= args.max_chain_spread,
                      f"{what}, {shortest} (chain {first}) to {longest} (chain {last}) flops")
     report.check(all(clocks[flop] in (core_clock, ring_clock) for flop in flops),
                  f"scan: every scan flop clocked by {core_clock} or {ring_clock}")

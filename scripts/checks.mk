@@ -21,7 +21,7 @@ CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(CELL_MODEL_DIR)/asap7sc7p5t
 MACRO_MODELS := $(foreach macro,$(MACROS),tb/macros/$(macro).v)
 
 .PHONY: checks check_scan_shift check_four_state check_vt_share check_utilization check_clock_tree hold_cells
-checks: check_scan_shift check_four_state check_vt_share check_utilization check_clock_tree
+checks: check_scan_shift check_scan_layout check_four_state check_vt_share check_utilization check_clock_tree
 
 # SCAN SHIFT
 SCAN_CHECK_DIR = $(CHECKS_DIR)/scan_shift
@@ -38,6 +38,18 @@ check_scan_shift:
 	    $(SCAN_CHECK_DIR)/simulation.v $(CELL_MODELS) $(MACRO_MODELS) -f $(SCAN_CHECK_DIR)/chains.f); \
 	    status=$$?; sed -n '/^chain flops inversions/,$$p' $(SCAN_CHECK_DIR)/simulation.log; exit $$status
 	grep -q '^SCAN SHIFT PASS' $(SCAN_CHECK_DIR)/simulation.log
+
+# FLOORPLAN AND SCAN ON THE ROUTED LAYOUT
+# The placed layout's floorplan and scan check, run on the routed DEF, where the chains have been laid again
+# along the clock tree.
+CHECK_NETLIST ?= $(SYNTH_NETLIST)
+CHECK_LIMITS ?= signoff/$(TOP).limits.toml
+CHAIN_SPREAD ?= 1
+
+.PHONY: check_scan_layout
+check_scan_layout:
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --settings flow/settings.tcl \
+	    --limits $(CHECK_LIMITS) --platform $(PLATFORM_DIR) --max-chain-spread $(CHAIN_SPREAD)
 
 # FOUR-STATE RESET
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
@@ -95,6 +107,24 @@ scan_enable_report:
 	@mkdir -p $(SCAN_ENABLE_DIR)
 	$(call scan_enable_session,slow)
 	$(call scan_enable_session,fast)
+
+# SRAM PATHS
+# A report, not a check: the worst read path, and the worst setup and hold into the macros, on sign-off's own
+# extraction of the layout.
+SRAM_DIR = $(CHECKS_DIR)/sram_paths
+SRAM_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+
+# $(call sram_session,CORNER,SPEF_CORNER)
+sram_session = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_BUILD=$(SRAM_DIR) FLOW_SDC=$(SDC) MOLOKAI_MODE=func \
+    CHECK_CORNER=$(1) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(SRAM_SPEF_DIR)/$(2).spef SRAM_DIR=$(SRAM_DIR) \
+    $(PNR_RUN) -log $(SRAM_DIR)/$(1).log scripts/sram_paths.tcl > $(SRAM_DIR)/$(1).out 2>&1; \
+    status=$$?; grep -E '^SRAM|Error' $(SRAM_DIR)/$(1).out; exit $$status
+
+.PHONY: sram_paths
+sram_paths:
+	@mkdir -p $(SRAM_DIR)
+	$(call sram_session,slow,SS)
+	$(call sram_session,fast,FF)
 
 # HOLD CELLS BY ENDPOINT
 # A measurement, not a check: the routed layout at the fast corner in functional mode, with its own SPEF.

@@ -9,6 +9,10 @@ source scripts/steps.sh
 frozen="CHECK_DB=build/layout/final.odb CHECK_DEF=build/layout/final.def"
 eco="CHECKS_DIR=build/eco/checks CHECK_DB=build/eco/layout/final.odb CHECK_DEF=build/eco/layout/final.def"
 
+# The late change splices each of its seven new flops into the chain of its nearest frozen flop, so its chains
+# may differ by up to eight.
+eco_scan="CHECK_NETLIST=build/eco/synth/molokai.v CHECK_LIMITS=signoff/molokai_eco.limits.toml CHAIN_SPREAD=8"
+
 # LAYOUTS AND VIEWS
 step layout make --no-print-directory gds route_image
 step eco make --no-print-directory eco
@@ -26,12 +30,14 @@ step eco_signoff signoff_run molokai_eco
 
 # OWN CHECKS ON BOTH LAYOUTS
 step scan_shift make --no-print-directory check_scan_shift $frozen
+step scan_layout make --no-print-directory check_scan_layout $frozen
 step four_state make --no-print-directory check_four_state
 step vt_share make --no-print-directory check_vt_share $frozen
 step utilization make --no-print-directory check_utilization $frozen
 step clock_tree make --no-print-directory check_clock_tree $frozen
 
 step eco_scan_shift make --no-print-directory check_scan_shift $eco
+step eco_scan_layout make --no-print-directory check_scan_layout $eco $eco_scan
 step eco_four_state make --no-print-directory check_four_state $eco SYNTH_NETLIST=build/eco/synth/molokai.v
 step eco_vt_share make --no-print-directory check_vt_share $eco
 step eco_utilization make --no-print-directory check_utilization $eco

@@ -1,0 +1,63 @@
+source $::env(FLOW_DIR)/settings.tcl
+
+set corner $::env(CHECK_CORNER)
+set layout $::env(CHECK_DB)
+set spef $::env(CHECK_SPEF)
+set out_dir $::env(SRAM_DIR)
+
+# LIBRARIES
+# The SRAM views are typical only, so both corners read the same ones.
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+read_db $layout
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+if {$spef eq "" || ![file exists $spef]} {
+  error "sram paths: no SPEF for the $corner corner ($spef)"
+}
+read_spef $spef
+
+# MACRO PINS
+set macros {}
+set inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros [sta::db_to_sta_inst $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $macro_clock_pin} {
+      lappend inputs [sta::db_to_sta_pin $iterm]
+    }
+  }
+}
+if {[llength $macros] == 0 || [llength $inputs] == 0} {
+  error "sram paths: no macro or macro input in $layout"
+}
+
+# WORST PATHS
+# Read paths start at a macro and end at a register or port. Setup and hold into a macro end at its input pins.
+proc worst {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "sram paths: no path for $args"
+  }
+  return [lindex $paths 0]
+}
+
+set report [open $out_dir/$corner.txt w]
+foreach {name side options} [list \
+    read max [list -from $macros] \
+    setup_into max [list -to $inputs] \
+    hold_into min [list -to $inputs]] {
+  set path [worst -path_delay $side {*}$options]
+  set slack [sta::time_sta_ui [$path slack]]
+  set line [format "SRAM %s %s %s slack %.1f ps, %s to %s" $corner $name $side $slack \
+    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  puts $line
+  puts $report $line
+  with_output_to_variable text {report_checks -path_delay $side {*}$options -format full_clock_expanded -digits 1}
+  puts $report $text
+}
+close $report
