@@ -1,5 +1,11 @@
 # ROUTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+source $flow_dir/via_resistance.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+read_sdc $::env(FLOW_SDC)
 foreach corner {slow fast} {
   report_clock_skew -corner $corner > $report_dir/route_skew_$corner.rpt
   report_clock_latency -corner $corner > $report_dir/route_latency_$corner.rpt

@@ -149,7 +149,9 @@ set setup_margin 5    ;# ps
 set hold_margin  7    ;# ps
 set sram_hold_margin 13   ;# ps
 set clock_hold_uncertainty 8   ;# ps, as in the constraints
-set routed_hold_margin 1   ;# ps, for the difference between the router's extraction and sign-off's
+# After routing, hold is kept at 5 ps or more at sign-off, as in release 1.0. The router's extraction reads
+# hold up to 3.7 ps better than sign-off's at the ends near the margin, so 4 ps more are added.
+set routed_hold_margin 9   ;# ps
 set slew_margin  10   ;# percent of each limit
 set cap_margin   10   ;# percent of each limit
 set hold_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

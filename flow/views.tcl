@@ -21,8 +21,13 @@ if {$mode ne "func"} {
   write_sdc $view_dir/$::env(TOP_NAME)_$mode.sdc
 } else {
   # PARASITICS
+  # The timing view is written on the extracted wires, with the constraints read again on them so that the
+  # port budgets' reference register is this corner's.
+  source $flow_dir/via_resistance.tcl
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $view_dir/$::env(TOP_NAME)_$corner.spef
+  read_spef $view_dir/$::env(TOP_NAME)_$corner.spef
+  read_sdc $::env(FLOW_SDC)
 
   # TIMING VIEW
   write_timing_model -library_name $::env(TOP_NAME)_$corner $view_dir/$::env(TOP_NAME)_$corner.lib

@@ -23,6 +23,9 @@ if {$spef eq "" || ![file exists $spef]} {
   error "hold cells: no fast-corner SPEF ($spef)"
 }
 read_spef $spef
+# The port budgets' reference register is picked as the constraints are read, so they are read again on the
+# extracted wires.
+read_sdc $::env(FLOW_SDC)
 
 # HOLD CELLS
 # Hold repair names every cell that it inserts hold<N>.

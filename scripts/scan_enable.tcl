@@ -22,6 +22,9 @@ if {![file exists $spef]} {
   error "scan enable: no parasitics at $spef"
 }
 read_spef $spef
+# The port budgets' reference register is picked as the constraints are read, so they are read again on the
+# extracted wires.
+read_sdc $::env(FLOW_SDC)
 
 # SE AND CLOCK-GATE ENABLE PINS
 # Every input pin that scan_en reaches through buffers and inverters alone, split by the master's kind. An SE

@@ -17,6 +17,9 @@ if {$spef eq "" || ![file exists $spef]} {
   error "sram paths: no SPEF for the $corner corner ($spef)"
 }
 read_spef $spef
+# The port budgets' reference register is picked as the constraints are read, so they are read again on the
+# extracted wires.
+read_sdc $::env(FLOW_SDC)
 
 # MACRO PINS
 set macros {}
