@@ -53,7 +53,7 @@ eco_layout: $(ECO_LAYOUT_STAMP)
 
 $(ECO_LAYOUT_STAMP): $(FINISH_STAMP) $(VIEWS_STAMP) $(ECO_PATCH_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/views/$(TOP)_slow.spef $(LAYOUT_DIR)/views/$(TOP)_fast.spef \
-	    $(ECO_PATCH) flow/eco.tcl flow/routed_summary.tcl flow/via_resistance.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
+	    $(ECO_PATCH) flow/eco.tcl flow/routed_summary.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
 	    $(PNR_VERSION),$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v,\
 	    mkdir -p $(ECO_LAYOUT_DIR)/reports && $(LAYOUT_ENV) FLOW_BUILD=$(ECO_LAYOUT_DIR) ECO_START=$(LAYOUT_DIR)/final.odb \
 	    ECO_PATCH=$(ECO_PATCH) ECO_SPEF_DIR=$(LAYOUT_DIR)/views TOP_NAME=$(TOP) $(PNR_RUN) -log $(ECO_LAYOUT_DIR)/eco/eco.log flow/eco.tcl > $(ECO_LAYOUT_DIR)/eco/eco.out 2>&1 \

@@ -75,12 +75,12 @@ $(GLOBAL_ROUTE_STAMP): $(CTS_STAMP) FORCE
 	    $(LAYOUT_DIR)/7_global_route.odb $(LAYOUT_DIR)/7_global_route.def,$(call layout,global_route))
 
 $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP) FORCE
-	$(call stage,$(LAYOUT_DIR)/7_global_route.odb flow/route.tcl flow/via_resistance.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	$(call stage,$(LAYOUT_DIR)/7_global_route.odb flow/route.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
 	    $(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.def $(LAYOUT_DIR)/8_route.spef,$(call layout,route))
 
 $(FINISH_STAMP): $(ROUTE_STAMP) FORCE
 	$(call stage,$(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.spef flow/finish.tcl flow/summary.tcl \
-	    flow/routed_summary.tcl flow/via_resistance.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	    flow/routed_summary.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
 	    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/reports/routed_summary.txt,\
 	    $(call layout,finish) && $(call layout,finish,summary))
 
@@ -103,7 +103,7 @@ views = mkdir -p $(1)/views && $(call view,slow,$(1)) && $(call view,fast,$(1)) 
     && $(call scan_order,$(1))
 view_files = $(addprefix $(1)/views/$(TOP),.v .lef _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef \
     _scan_chains.txt)
-VIEW_INPUTS := flow/views.tcl flow/via_resistance.tcl scripts/scan_chains.py
+VIEW_INPUTS := flow/views.tcl scripts/scan_chains.py
 
 .PHONY: views
 views: $(VIEWS_STAMP) $(GDS_STAMP)

@@ -35,6 +35,5 @@ check_wiring
 # for the hold check that follows.
 write_db $build_dir/8_route.odb
 write_def $build_dir/8_route.def
-source $flow_dir/via_resistance.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/8_route.spef

@@ -1,5 +1,4 @@
 # ROUTED TIMING
-source $flow_dir/via_resistance.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 foreach corner {slow fast} {

@@ -23,7 +23,6 @@ if {$mode ne "func"} {
   # PARASITICS
   # The timing view is written on the extracted wires, with the constraints read again on them so that the
   # port budgets' reference register is this corner's.
-  source $flow_dir/via_resistance.tcl
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $view_dir/$::env(TOP_NAME)_$corner.spef
   read_spef $view_dir/$::env(TOP_NAME)_$corner.spef

@@ -51,7 +51,6 @@ if {$spef ne ""} {
   read_spef $spef
   puts "CLOCK parasitics read from $spef"
 } elseif {[$clock_net getWire] ne "NULL"} {
-  source $::env(FLOW_DIR)/via_resistance.tcl
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $::env(FLOW_BUILD)/$corner.spef
   read_spef $::env(FLOW_BUILD)/$corner.spef
