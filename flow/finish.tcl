@@ -29,9 +29,14 @@ set routed_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast]
 puts [format "FINISH worst hold after routing %.1f ps" $routed_hold]
 if {$routed_hold < $routed_hold_margin} {
   global_route -start_incremental
+  # Only the fast corner is loaded, so the slow corner's slew limits are out of sight. The cells in place are
+  # held, since a repair that turned a long wire's buffer into a delay cell broke the slew limit at SS, and
+  # the hold cells go in beside the ends, on short wires.
+  set_dont_touch [get_cells *]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
   set_dont_use $hold_cells
+  unset_dont_touch [get_cells *]
   detailed_placement
   global_route -end_incremental
   lassign [split $signal_layers -] bottom_layer top_layer

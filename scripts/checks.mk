@@ -95,10 +95,11 @@ check_clock_tree:
 # flops and at the clock gates for the records.
 SCAN_ENABLE_DIR = $(CHECKS_DIR)/scan_enable
 SCAN_ENABLE_SPEF = $(LAYOUT_DIR)/views/$(TOP)_$(1).spef
+SCAN_ENABLE_DB ?= $(LAYOUT_DIR)/final.odb
 
 # $(call scan_enable_session,CORNER)
 scan_enable_session = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_BUILD=$(SCAN_ENABLE_DIR) FLOW_SDC=$(SDC) \
-    MOLOKAI_MODE=shift CHECK_CORNER=$(1) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(call SCAN_ENABLE_SPEF,$(1)) \
+    MOLOKAI_MODE=shift CHECK_CORNER=$(1) CHECK_DB=$(SCAN_ENABLE_DB) CHECK_SPEF=$(call SCAN_ENABLE_SPEF,$(1)) \
     CHECK_OUT=$(SCAN_ENABLE_DIR) $(PNR_RUN) -log $(SCAN_ENABLE_DIR)/$(1).log scripts/scan_enable.tcl \
     > $(SCAN_ENABLE_DIR)/$(1).out 2>&1; status=$$?; grep -E '^SCAN ENABLE|Error' $(SCAN_ENABLE_DIR)/$(1).out; exit $$status
 
