@@ -44,6 +44,10 @@ and ``build/eco/layout/`` for the ECO.
      - ``views/molokai_func.sdc``, ``views/molokai_shift.sdc``
      - the block's constraints as the timer read them, one file a mode; the source is
        ``constraints/molokai.sdc`` with ``MOLOKAI_MODE`` set to ``func`` or ``shift``
+   * - scan chain order
+     - ``views/molokai_scan_chains.txt``
+     - pattern generation for the tester: chain, position from ``scan_in``, instance, clock, and the
+       flop's polarity against ``scan_in``, traced from the routed netlist by ``scripts/scan_chains.py``
 
 The two databases differ only in the late change's cells and nets (the ECO run record counts them), and
 in ``m_axis_tuser[9]`` and ``[10]``, which the ECO drives and the frozen block ties to 0. The SRAM macros
@@ -105,10 +109,14 @@ Test
 - Full scan, 16 chains: 15 on ``clk`` of 1,088 or 1,089 flops and one (chain 15) of 209 flops on
   ``ring_clk``. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and an odd chain ends in an
   inverter, so every chain shifts its input to its output unchanged in polarity.
+- The chains are laid along the clock tree after it is built, so the order of flops on a chain follows
+  the tree and not the RTL or the floorplan. It changes whenever the layout is rebuilt, so patterns must
+  be generated from the chain order file of the database that is taped out.
 - ``scan_en`` selects shift in every scan flop and opens every clock gate. The shift mode is timed at
   100 MHz on both clocks, and ``scan_en`` is a timed input in it: the tester may change it up to 2.0 ns
   after either clock's edge and must hold it through that cycle. Its tree starts with a port buffer and a
   delay cell, so that the SE pins beside the pin still meet hold when it changes right at the edge.
 - The ECO's seven new flops are scan flops, each spliced into the chain of its nearest frozen neighbour
-  with an inverter after it on the scan path, so those chains are one flop longer in the ECO database and
-  keep their polarity.
+  with an inverter after it on the scan path, so those chains keep their polarity and grow by one flop for
+  each new flop. In the ECO database chains 8, 9 and 14 have one flop more and chains 11 and 12 two, so
+  the longest chain has 1,091 flops.

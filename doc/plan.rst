@@ -7,8 +7,8 @@ Design
 
 Molokai-SRH imposes SRv6 TI-LFA repair lists on the packets of one 400 Gb/s
 host port of the DPU. It is one flat ASAP7 block, ``molokai``, clocked at
-1.0 GHz, with 15 SRAM macros and 60,944 placed cells, 9,787 of them hold
-cells (run R7; the plan's estimate was about 50,000). Packets enter on the
+1.0 GHz, with 15 SRAM macros and 53,719 placed cells, 2,474 of them hold
+cells (run R10; the plan's estimate was about 50,000). Packets enter on the
 west edge and leave on the east edge on 512-bit AXI4-Stream buses,
 one beat a cycle and in their arrival order.
 
@@ -634,16 +634,28 @@ The ``clk`` tree has an insertion delay of at most 350 ps and a skew of at
 most 80 ps at the slow corner. Both neighbours build their trees to the same
 insertion, so the port registers on either side of the west and east edges
 line up. Each SRAM clock pin hangs on the register tree through a buffer of
-its own, added after the registers are balanced, so the macros see their
-clock 16 to 32 ps after the register mean at SS (run R7). That helps the read
-paths and costs hold at the SRAM inputs. ``clk`` enters at the north centre.
+its own, added after the registers are balanced. The buffer takes its clock
+one level above the leaf branch of the macro's nearest register, so that the
+buffer and its wire to the macro add about the one level that it skips, and
+the macros see their clock at 229.1 to 266.1 ps against 241.7 to 265.8 ps at
+the registers at SS (run R10).
+The read paths have ample slack either way, and an earlier macro clock spares
+hold cells at the SRAM inputs. ``clk`` enters at the north centre.
 ``ring_clk`` drives only the flops of the ring corner, so its tree is small.
 
 Input and output budgets count from the mean clock arrival, so a minimum
 external delay of zero costs local skew, the flop's hold time and the early
 and late derates on the whole insertion, since a port path gets no
-reconvergence credit. The registers fed from the input ports took 1,223 hold
-cells (run R7).
+reconvergence credit. The registers fed from the input ports sit within a
+few picoseconds of the mean and still take 1,337 hold cells (run R10).
+
+Hold is repaired to a margin over the 8 ps uncertainty that covers what the
+repair's estimate of the wires misses against the routed extraction: 7 ps at
+register inputs and 13 ps at SRAM inputs, whose long write-data nets route
+faster than estimated. Both come from the losses that release 1.0's endpoints
+near the margin showed, each with 2 ps of reserve (run R10). Only ends below
+the margin are padded, and a last repair after detailed routing pads the few
+ends that routing took below 1 ps.
 
 Clock gates (``clock_gate``, an ICG cell with its latch open while the clock
 is low) sit on each skid entry, each pipeline section and each capture
@@ -653,10 +665,14 @@ the reset while advance is low. Every gate's test enable is ``scan_en``.
 
 The block has full scan in 16 chains. Every flop is swapped to a scan flop
 after the floorplan, and the chains are stitched by location after the first
-global placement. Chains never mix clocks. The ``ring_clk`` flops form chain
-15 and the ``clk`` flops chains 0 to 14, about 1,250 flops each. No chain ends
-on a synchronizer's first stage. The scan outputs are tied low in the RTL
-until the chains are stitched.
+global placement. Once the clock tree is built they are laid again along it,
+so that the flops of one leaf buffer follow each other and a chain moves on to
+the nearest leaf under the same parent. A scan path then shares its clock up
+to the leaf, and the derates on the clock paths no longer cost it hold. Chains
+never mix clocks. The ``ring_clk`` flops form chain 15 (209 flops) and the
+``clk`` flops chains 0 to 14, of 1,088 or 1,089 flops. No chain ends on a
+synchronizer's first stage. The scan outputs are tied low in the RTL until the
+chains are stitched.
 
 Flops and the tree use LVT cells, SLVT cells are at most 28% of all cells, and
 RVT is free. Signals route on M1 to M7.
@@ -797,8 +813,10 @@ access.
 The failure-event pins sit on the north edge above the liveness vector, with
 ``clk`` and ``rst_n`` at the north centre. The ring pins, ``ring_clk`` and
 ``ring_rst_n`` sit on the south edge at the ring corner. The scan pins are
-spread along the south edge, each near the region of its chain, and reach the
-band over the macros on M5 and M7.
+spread along the south edge, each near the region of its chain as placement
+stitches it, and reach the band over the macros on M5 and M7. Once the chains
+follow the clock tree, a chain's ends can lie far from its pins, and repair
+buffers those few wires.
 
 Power
 =====
@@ -849,9 +867,10 @@ most per area (5.4 uA/um2 against 3.4 uA/um2 for the 256x128 macros). We share
 each rail's 12.6 mV equally between the mesh with its via stacks and the M1 and
 M2 rails. The rails' 6.3 mV sets the largest spacing of the via stacks over the
 densest cells, and the mesh's 6.3 mV sets the strap width and pitch. On
-the workload's activity the block draws 98.2 mW at the typical corner, 71.9 mW
-of it in the macros by their Liberty power and the figures above, and the
-static drop at the slow corner is 0.57% (3.6 mV) on the worse rail (run R4).
+the workload's activity the block draws 97.9 mW at the slow corner (SS),
+71.9 mW of it in the macros by their Liberty power and the figures
+above, and the static drop at the slow corner is 0.92% (5.8 mV) on the
+worse rail (run R10).
 
 Late change
 ===========
@@ -954,7 +973,8 @@ Where the new cells are placed
 
 The new registers land on the leaves of the clock nets that they share with
 frozen registers, and the other new cells between their neighbours (ECO run
-record, placement):
+record, placement; the ECO of release 1.1 places them within about 2 um of
+these positions):
 
 .. list-table::
    :header-rows: 1
@@ -1002,7 +1022,7 @@ the macro, and the change only carries its value with the packet through
 stages that are placed above the repair block and in the east. The area spans
 x 74.2 to 88.7 um up to the strip top at 87.4 um. The nearest new cell, the
 inverter between the recheck register and ``packet_punt``, sits at about
-(87, 99) um, just above it.
+(98, 99) um in release 1.1 (87, 99 in E1), just above and east of it.
 
 Figures and their runs
 ======================
@@ -1029,20 +1049,26 @@ The figures above that runs have since measured:
      - 7,451.6 um2, depth 4, die 214.326 x 171.450 um
      - R1 and R2
    * - SRAM data-cycle margin, input hold buffers
-     - hold +6.6 ps at FF, 442 hold cells at SRAM inputs of 9,787 in all
+     - hold +7.0 ps at FF, 324 hold cells at SRAM inputs of 2,474 in all
        (SRAM figures stay estimates)
-     - R7
+     - R10
    * - size
-     - 45,951 cells synthesized, 49,510 placed before the tree, 57,601 after
-       the tree and its hold repair, 60,944 routed; of the 9,787 hold cells
-       6,216 pad scan inputs, 1,906 other register inputs, 1,223 registers
-       fed from input ports and 442 SRAM inputs
-     - R7
+     - 45,951 cells synthesized, 49,510 placed before the tree, 52,635 after
+       the tree and its hold repair, 53,651 after the repair at global route
+       and 53,719 routed; of the 2,474 hold cells 1,337 pad registers fed
+       from input ports, 787 other register inputs, 324 SRAM inputs and 26
+       scan inputs
+     - R10
+   * - hold margins, 7 ps at registers and 13 ps at SRAM inputs over the 8 ps
+       uncertainty
+     - worst loss from the global-route estimate to the routed extraction of
+       endpoints near the margin: 4.2 ps at registers, 10.4 ps at SRAM inputs
+     - R10, on release 1.0's database
    * - late change, 3 + ``SKID_DEPTH`` flops beside their groups
-     - 7 registers and 24 cone cells synthesized; 44 cells added (with 2 port
-       buffers, 7 scan inverters and 4 hold cells), 2 removed, none moved,
-       84 nets routed again; setup +90.8 ps at SS, hold +6.6 ps at FF
-     - E1
+     - 7 registers and 24 cone cells synthesized; 41 cells added, 2
+       removed, none moved, 80 nets routed again; setup +101.9 ps at SS,
+       hold +7.1 ps at FF
+     - R10 (first made as E1 on release 1.0's database)
    * - logic power and IR drop
-     - 98.2 mW, 0.57% at SS
-     - R4
+     - 97.9 mW, 0.92% at SS
+     - R10

@@ -124,8 +124,20 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 0
      - 9,746.6 and 9,751.8
-``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote: R4's, with the
-timing figures renewed on R7's layout before R7 and the ECO configuration's from E1.
+   * - R10
+     - ba1b9f0
+     - layout flow of release 1.1 (chains on the tree, SRAM taps, derived hold margins, finish stage);
+       sign-off PASS on both with ``--record``
+     - 53,719 and 53,758
+     - +103.4 and +101.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 9,327.6 and 9,332.5
+
+``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R10's
+layouts of both configurations.
 
 Records
 -------
@@ -142,3 +154,4 @@ Records
    r7_closure
    eco_punt
    release_1_0
+   r10_hold_recovery
