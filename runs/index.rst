@@ -136,6 +136,17 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 9,327.6 and 9,332.5
 
+   * - R11
+     - f42677d
+     - release 1.1: clean ``make signoff`` of both, PASS; ``--release`` on both
+     - 53,719 and 53,758
+     - +103.4 and +101.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 9,327.6 and 9,332.5
+
 ``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R10's
 layouts of both configurations.
 
@@ -155,3 +166,4 @@ Records
    eco_punt
    release_1_0
    r10_hold_recovery
+   release_1_1

@@ -23,7 +23,8 @@ and [doc/integration.rst](doc/integration.rst) lists the hand-off views of both 
 ## Targets and results
 
 Figures are sign-off's, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and extracted parasitics unless
-noted. They come from run R10 of commit ba1b9f0 ([runs/r10_hold_recovery.rst](runs/r10_hold_recovery.rst)).
+noted. They come from run R11, the release run of release 1.1 (commit f42677d,
+[runs/release_1_1.rst](runs/release_1_1.rst)), and equal those of run R10 on the same flow.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
@@ -50,12 +51,12 @@ configured corner (SS).
 
 ## Status
 
-Release 1.1 is in progress. The layout of commit ba1b9f0 gave SIGNOFF PASS on both configurations (run
-R10, `signoff run` with `--record` in the working checkout), and every own check passed on both layouts.
-Of the frozen block's 53,719 placed cells, 2,474 are hold cells, against 9,787 in release 1.0; run R10
-([runs/r10_hold_recovery.rst](runs/r10_hold_recovery.rst)) gives the three changes that took them off and
-the derivation of the hold margins. The release run, `make signoff` from a clean checkout and `signoff run
---release` on both configurations, has not been made yet.
+Release 1.1 is commit f42677d. `make signoff` from a clean checkout of it gave SIGNOFF PASS on both
+configurations and every own check passed on both layouts (17 steps passed, 0 failed), with every figure
+equal to R10's, and `signoff run --release` passed on both with nothing held open (run R11,
+[runs/release_1_1.rst](runs/release_1_1.rst)). Of the frozen block's 53,719 placed cells, 2,474 are hold
+cells, against 9,787 in release 1.0; run R10 ([runs/r10_hold_recovery.rst](runs/r10_hold_recovery.rst))
+gives the three changes that took them off and the derivation of the hold margins.
 
 Release 1.0 is commit 92371f6, and `make signoff` from a clean checkout of it rebuilds that release (run
 R9, [runs/release_1_0.rst](runs/release_1_0.rst)). Its RTL froze at commit 8f63ab9 (run R7), and its ECO
