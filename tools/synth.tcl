@@ -34,10 +34,31 @@ flow_source $platform/setRC.tcl
 # DFFHQx4 has no scan twin, and the scan flops come in only after the floorplan. The other flops without a
 # scan twin (falling edge, asynchronous set and clear) and latches are barred as well. The fractional-drive cells
 # are barred as in the platform.
-set_dont_use {
+set barred {
     DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
     SDF*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
+
+# A change made in metal alone maps onto the spare cells' masters, which SYNTH_CELLS names, with the tie cells,
+# the instantiated clock gates and the macros. Every other cell is barred.
+if {[info exists ::env(SYNTH_CELLS)] && $::env(SYNTH_CELLS) ne ""} {
+    set kept [concat $::env(SYNTH_CELLS) TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L ICG* $::env(MACROS)]
+    set barred {}
+    foreach cell [get_lib_cells *] {
+        set name [get_property $cell name]
+        set free 0
+        foreach pattern $kept {
+            if {[string match $pattern $name]} {
+                set free 1
+            }
+        }
+        if {!$free} {
+            lappend barred $name
+        }
+    }
+    set barred [lsort -unique $barred]
+}
+set_dont_use $barred
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # REGISTERS

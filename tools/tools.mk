@@ -22,9 +22,10 @@ SYNTH_TOOL := gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 SYNTH_SCRIPT := tools/synth.tcl
 
-# $(call synthesize,OUT_DIR[,FILE_LIST]): netlist OUT_DIR/$(TOP).v, stages for the equivalence check, reports, log.
+# $(call synthesize,OUT_DIR[,FILE_LIST[,CELLS]]): netlist OUT_DIR/$(TOP).v, stages for the equivalence check, reports,
+# log. CELLS, where given, are the only logic cells that the netlist may use.
 synthesize = env TOP=$(TOP) SYNTH_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-    MACROS="$(MACROS)" RTL_LIST=$(or $(2),$(RTL_LIST)) SKID_DEPTH=$(SKID_DEPTH) SDC=$(SDC) \
+    MACROS="$(MACROS)" RTL_LIST=$(or $(2),$(RTL_LIST)) SKID_DEPTH=$(SKID_DEPTH) SDC=$(SDC) SYNTH_CELLS="$(3)" \
     $(SYNTH_TOOL) --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
 
 # EQUIVALENCE
