@@ -384,9 +384,21 @@ unset ::env(MOLOKAI_MODE)
 read_sdc $::env(FLOW_SDC)
 set_dont_use $hold_cells
 
-# The supply nets were held too, which would keep the fill off them.
+# The supply nets were held too, which would keep the fill off them. The spares keep the hold that the frozen
+# layout gave them.
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match $spare_prefix* $name] && ![string match *_tie $name] && ![string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match $spare_prefix*_tie_lo [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 # Cells that repair added are new cells too.
 set frozen_set [dict create]

@@ -59,7 +59,7 @@ $(SCAN_STAMP): $(TAPS_STAMP) FORCE
 	    $(LAYOUT_DIR)/4_scan.odb $(LAYOUT_DIR)/4_scan.def,$(call layout,scan))
 
 $(PLACE_STAMP): $(SCAN_STAMP) FORCE
-	$(call stage,$(LAYOUT_DIR)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
+	$(call stage,$(LAYOUT_DIR)/4_scan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_procs.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
 	    $(PNR_VERSION),$(LAYOUT_DIR)/5_place.odb $(PLACED_DEF),$(call layout,place))
 
 $(REPORT_STAMP): $(PLACE_STAMP) FORCE
@@ -98,12 +98,16 @@ view = $(LAYOUT_ENV) FLOW_BUILD=$(2) MOLOKAI_VIEWS=1 VIEW_CORNER=$(1) TOP_NAME=$
 scan_order = python3 scripts/scan_chains.py --netlist $(1)/final.v --chains $(SCAN_CHAINS) \
     --order $(1)/views/$(TOP)_scan_chains.txt > $(1)/views/scan_chains.out 2>&1 || { cat $(1)/views/scan_chains.out; exit 1; }
 
+# Every spare with its master, place and state, for later changes made in metal alone.
+spare_list = python3 scripts/spare_list.py --def $(1)/final.def --platform $(PLATFORM_DIR) --out $(1)/views/$(TOP)_spares.txt \
+    > $(1)/views/spare_list.out 2>&1 || { cat $(1)/views/spare_list.out; exit 1; }
+
 # $(call views,LAYOUT_DIR)
 views = mkdir -p $(1)/views && $(call view,slow,$(1)) && $(call view,fast,$(1)) && $(call view,slow,$(1),shift) \
-    && $(call scan_order,$(1))
+    && $(call scan_order,$(1)) && $(call spare_list,$(1))
 view_files = $(addprefix $(1)/views/$(TOP),.v .lef _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef \
-    _scan_chains.txt)
-VIEW_INPUTS := flow/views.tcl scripts/scan_chains.py
+    _scan_chains.txt _spares.txt)
+VIEW_INPUTS := flow/views.tcl scripts/scan_chains.py scripts/spare_list.py
 
 .PHONY: views
 views: $(VIEWS_STAMP) $(GDS_STAMP)

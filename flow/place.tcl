@@ -29,6 +29,9 @@ global_connect
 estimate_parasitics -placement
 repair_design -case_ports
 
+source $flow_dir/spares.tcl
+global_connect
+
 # LEGAL PLACEMENT
 detailed_placement
 check_placement -verbose

@@ -33,6 +33,8 @@ set routed_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set block [ord::get_db_block]
 set cells 0
 set cell_area 0.0
+set spare_cells 0
+set spare_area 0.0
 set macro_area 0.0
 set dbu [$block getDefUnits]
 foreach inst [$block getInsts] {
@@ -40,6 +42,9 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -50,7 +55,9 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set summary [open $report_dir/placed_summary.txt w]
 puts $summary "cells $cells"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
-puts $summary "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
+puts $summary "spare_cells $spare_cells"
+puts $summary "spare_area_um2 [format %.1f $spare_area]"
+puts $summary "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]"
 puts $summary "placed_wns_ps [format %.1f $placed_wns]"
 puts $summary "placed_tns_ps [format %.1f $placed_tns]"
 puts $summary "placed_hold_ideal_ps [format %.1f $placed_hold]"

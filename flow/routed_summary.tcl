@@ -23,15 +23,36 @@ proc count_markers {file} {
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+# A spare whose output drives nothing is free and counted apart, with the islands' tie cells. A used spare is
+# a cell of the design.
+proc is_free_spare {inst} {
+  if {![string match $::spare_prefix* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return [string match *_tie [$inst getName]]
+    }
+  }
+  return 1
+}
+
 set cells 0
 set cell_area 0.0
+set spare_cells 0
+set spare_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match FILLER* [$master getName]] && [$master getName] ne $tap_master} {
+  } elseif {[string match FILLER* [$master getName]] || [$master getName] eq $tap_master} {
+    continue
+  } elseif {[is_free_spare $inst]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
   }
@@ -42,7 +63,9 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set summary [open $report_dir/routed_summary.txt w]
 puts $summary "cells $cells"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
-puts $summary "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
+puts $summary "free_spare_cells $spare_cells"
+puts $summary "free_spare_area_um2 [format %.1f $spare_area]"
+puts $summary "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]"
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   foreach {side check} {max setup min hold} {

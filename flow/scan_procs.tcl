@@ -14,6 +14,7 @@ proc scan_domains {} {
     set domain($inst) ring
   }
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::spare_prefix* [$inst getName]]} continue
     if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![info exists domain($inst)]} {
       error "scan: [$inst getName] is clocked by neither $core_clock nor $ring_clock"
     }

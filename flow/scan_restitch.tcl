@@ -301,7 +301,8 @@ set sweeping 1
 while {$sweeping} {
   set sweeping 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || $inst in $kept} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || $inst in $kept
+        || [string match $spare_prefix* [$inst getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]

@@ -118,6 +118,32 @@ set scan_inverter    INVx2_ASAP7_75t_L
 # PLACEMENT
 set place_density 0.62
 
+# SPARE CELLS
+# One island on every point of a square grid that has two free stacked rows within half a pitch, so that no
+# site lies more than the reach from one. The mix is kind, master and count, at the smallest size that
+# repair may use; the kit has no two-input multiplexer.
+set spare_prefix spare_
+set spare_pitch  16.2   ;# um, 60 rows
+set spare_reach  20     ;# um, Manhattan
+set spare_tie    TIELOx1_ASAP7_75t_L
+set spare_mix {
+  flop  SDFHx1_ASAP7_75t_L   3
+  inv   INVx1_ASAP7_75t_L    2
+  buf   BUFx2_ASAP7_75t_L    2
+  delay HB1xp67_ASAP7_75t_L  1
+  nand  NAND2x1_ASAP7_75t_L  2
+  nor   NOR2x1_ASAP7_75t_L   2
+  aoi   AOI22x1_ASAP7_75t_L  1
+  oai   OAI22x1_ASAP7_75t_L  1
+  ao    AO22x1_ASAP7_75t_L   1
+  xnor  XNOR2x1_ASAP7_75t_L  1
+}
+# A change made in metal alone pads hold with these spares, and keeps a used spare flop's chain polarity with
+# a spare inverter.
+set spare_delay_cell    HB1xp67_ASAP7_75t_L
+set spare_buffer        BUFx2_ASAP7_75t_L
+set scan_spare_inverter INVx1_ASAP7_75t_L
+
 # CLOCK TREE
 # The fast corner reads the same cells at FF. The macros have one view, which serves both corners.
 set fast_libs {}
