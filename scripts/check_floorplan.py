@@ -7,6 +7,8 @@ import sys
 import tomllib
 from collections import defaultdict
 
+from spare_list import classify as classify_spares
+
 # TARGETS
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.005
@@ -256,6 +258,11 @@ def main():
     pins = design["pins"]
     nets = design["nets"]
 
+    # Free spares stay out of every figure below but their own, and used ones count as design cells.
+    spares, spare_faults = classify_spares({name: c["master"] for name, c in components.items()}, nets,
+                                           {name: master["pins"] for name, master in masters.items()})
+    free_spares = {name for name, spare in spares.items() if spare["free"]}
+
     # SETTINGS
     report.check(abs(float(settings["core_utilization"]) - UTILIZATION) < 1e-9,
                  f"settings: starting utilization {settings['core_utilization']} is {UTILIZATION}")
@@ -294,11 +301,20 @@ def main():
                  f"utilization: ({cell_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2 = {100 * utilization:.2f} %"
                  f" from the synthesized netlist")
     # Fill cells of a routed DEF are left out, so the figure compares with the placed one.
-    placed = [c for c in components.values()
-              if c["master"] in masters and masters[c["master"]]["class"] != "CORE SPACER"]
-    placed_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in placed)
+    def area_of(cell):
+        width, height = masters[cell["master"]]["size"]
+        return width * height
+
+    placed = [c for name, c in components.items()
+              if c["master"] in masters and masters[c["master"]]["class"] != "CORE SPACER" and name not in free_spares]
+    placed_area = sum(area_of(c) for c in placed)
     print(f"INFO placed utilization {100 * placed_area / core_area:.2f} %, {len(placed)} instances"
-          f" and {len(components) - len(placed)} fill cells")
+          f" and {len(components) - len(placed) - len(free_spares)} fill cells")
+    if spares:
+        free_area = sum(area_of(components[name]) for name in free_spares)
+        print(f"INFO free spares {100 * free_area / core_area:.2f} %, {len(free_spares)} instances of"
+              f" {free_area:.1f} um2, besides the placed figure; {len(spares) - len(free_spares)} used spares"
+              f" are in it")
 
     # MACROS
     macros = {name: c for name, c in components.items()
@@ -360,6 +376,26 @@ def main():
     report.check(not unplaced, f"placement: {len(unplaced)} unplaced cells")
     report.check(not intruders, f"keep-outs: {len(intruders)} cells inside a macro halo"
                  + (f", such as {plain(intruders[0])}" if intruders else ""))
+
+    # SPARE CELLS
+    if not spares:
+        print("INFO spares: none in this layout")
+    else:
+        islands = {spare["island"] for spare in spares.values()}
+        flops = sum(1 for name in free_spares if re.match(r"SDF[HL]x", components[name]["master"]))
+        print(f"INFO spares: {len(spares)} on {len(islands)} islands, {len(free_spares)} free ({flops} flops)"
+              f" and {len(spares) - len(free_spares)} used")
+        shown = 20
+        for fault in spare_faults[:shown]:
+            report.check(False, f"spare {fault}")
+        if len(spare_faults) > shown:
+            report.check(False, f"spares: {len(spare_faults) - shown} more faults")
+        report.check(not spare_faults,
+                     f"spares: every input of the {len(free_spares)} free spares on its island's tie net,"
+                     f" driven by the island's tie cell")
+        loose = [name for name in spares if components[name]["status"] != "FIXED"]
+        report.check(not loose, f"spares: {len(spares) - len(loose)} of {len(spares)} FIXED"
+                     + (f", not {loose[0]} ({components[loose[0]]['status']})" if loose else ""))
 
     # PINS
     centre = (die[0] + die[2]) / 2
@@ -457,7 +493,7 @@ def main():
                 return None
         return None
 
-    flops = [name for name in components if is_flop(name)]
+    flops = [name for name in components if is_flop(name) and name not in free_spares]
     clocks = {flop: clock_of(flop) for flop in flops}
     core_clock, ring_clock = settings["core_clock"], settings["ring_clock"]
     async_inputs = settings["async_inputs"].split()
@@ -527,7 +563,9 @@ def main():
         report.check(not first_sync_stage(chain[-1]),
                      f"scan chain {index}: ends on {plain(chain[-1])}, no synchronizer first stage")
         report.check(inversions % 2 == 0, f"scan chain {index}: {inversions} inversions, scan_out follows scan_in")
-    report.check(set(flops) == chained, f"scan: {len(chained)} of {len(flops)} scan flops on a chain")
+    unchained = sorted(set(flops) - chained)
+    report.check(not unchained, f"scan: {len(chained)} of {len(flops)} scan flops on a chain"
+                 + (f", not {plain(unchained[0])}" if unchained else ""))
 
     # CHAIN BALANCE
     for clock in (core_clock, ring_clock):

@@ -21,7 +21,8 @@ CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(CELL_MODEL_DIR)/asap7sc7p5t
 MACRO_MODELS := $(foreach macro,$(MACROS),tb/macros/$(macro).v)
 
 .PHONY: checks check_scan_shift check_four_state check_vt_share check_utilization check_clock_tree hold_cells
-checks: check_scan_shift check_scan_layout check_four_state check_vt_share check_utilization check_clock_tree
+checks: check_scan_shift check_scan_layout check_spares_fault check_four_state check_vt_share check_utilization \
+    check_clock_tree
 
 # SCAN SHIFT
 SCAN_CHECK_DIR = $(CHECKS_DIR)/scan_shift
@@ -51,6 +52,17 @@ check_scan_layout:
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --settings flow/settings.tcl \
 	    --limits $(CHECK_LIMITS) --platform $(PLATFORM_DIR) --max-chain-spread $(CHAIN_SPREAD)
 
+# SPARE CELL FAULT
+# One input of a free spare is cut from its tie net in a copy of the DEF. The floorplan and scan check must fail
+# on the copy, naming that spare and pin, and pass the DEF as it is.
+SPARE_FAULT_DIR = $(CHECKS_DIR)/spare_fault
+
+.PHONY: check_spares_fault
+check_spares_fault:
+	python3 scripts/spare_fault.py --def $(CHECK_DEF) --out $(SPARE_FAULT_DIR) --platform $(PLATFORM_DIR) -- \
+	    python3 scripts/check_floorplan.py --netlist $(CHECK_NETLIST) --settings flow/settings.tcl \
+	    --limits $(CHECK_LIMITS) --platform $(PLATFORM_DIR) --max-chain-spread $(CHAIN_SPREAD)
+
 # FOUR-STATE RESET
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
 
@@ -65,7 +77,8 @@ check_four_state:
 
 # THRESHOLD SHARE
 check_vt_share:
-	python3 scripts/vt_share.py --def $(CHECK_DEF) --macros $(MACROS) --max-slvt-pct $(SLVT_MAX_PCT)
+	python3 scripts/vt_share.py --def $(CHECK_DEF) --macros $(MACROS) --max-slvt-pct $(SLVT_MAX_PCT) \
+	    --platform $(PLATFORM_DIR)
 
 # OUTLINE AND UTILIZATION
 check_utilization:

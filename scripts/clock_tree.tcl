@@ -75,12 +75,85 @@ if {$direct > 0} {
   lappend failures "no clock tree: port $clock drives $direct register clock pins directly"
 }
 
+# SPARE CELLS
+# A spare is free while every input is on its island's tie net and its output drives nothing, and the island's
+# tie cell while its net feeds free spares alone. Free spares are left out of the figures below.
+proc free_spares {block} {
+  set free {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[0-9]+_[0-9]+)_([a-z]+[0-9]*)$} [$inst getName] -> island kind]} {
+      continue
+    }
+    if {$kind eq "tie"} {
+      lappend ties $inst $island
+      continue
+    }
+    set idle 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set idle [expr {$idle && $net ne "NULL" && [$net getName] eq "${island}_tie_lo"}]
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set idle [expr {$idle && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
+      }
+    }
+    if {$idle} {
+      dict set free [$inst getName] $island
+    }
+  }
+  foreach {inst island} $ties {
+    set idle 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne "${island}_tie_lo" || [llength [$net getBTerms]] > 0} {
+        set idle 0
+        continue
+      }
+      foreach reader [$net getITerms] {
+        set owner [[$reader getInst] getName]
+        if {$reader ne $iterm && !([dict exists $free $owner] && [dict get $free $owner] eq $island)} {
+          set idle 0
+        }
+      }
+    }
+    if {$idle} {
+      dict set free [$inst getName] $island
+    }
+  }
+  return $free
+}
+
+set block [ord::get_db_block]
+set free [free_spares $block]
+set free_flops 0
+dict for {name island} $free {
+  if {[regexp {^SDF} [[[$block findInst $name] getMaster] getName]]} {
+    incr free_flops
+  }
+}
+
 # INSERTION AND SKEW
 # Late rising arrivals at the slow corner, with the constraints' derates, at every flop and SRAM clock pin.
-set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
+set sinks {}
+set used_flops 0
+foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+  set owner [get_full_name [get_property $pin instance]]
+  if {[dict exists $free $owner]} {
+    continue
+  }
+  if {[string match spare_* $owner]} {
+    incr used_flops
+  }
+  lappend sinks $pin
+}
 if {[llength $sinks] == 0} {
   error "clock tree: no register clock pins on $clock"
 }
+puts "CLOCK spares: $free_flops free spare flops on their tie nets, not sinks; $used_flops used spare flops among the sinks"
 set arrivals [open $::env(FLOW_BUILD)/arrivals_${corner}_$mode.txt w]
 puts $arrivals "# pin kind arrival_ps"
 foreach kind {register sram} {

@@ -40,6 +40,79 @@ if {[llength $hold_insts] == 0} {
   error "hold cells: no instance named hold<N> in $layout"
 }
 
+# SPARE CELLS
+# A spare is free while every input is on its island's tie net and its output drives nothing, and the island's
+# tie cell while its net feeds free spares alone. Free spares are left out of the figures below.
+proc free_spares {block} {
+  set free {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[0-9]+_[0-9]+)_([a-z]+[0-9]*)$} [$inst getName] -> island kind]} {
+      continue
+    }
+    if {$kind eq "tie"} {
+      lappend ties $inst $island
+      continue
+    }
+    set idle 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set idle [expr {$idle && $net ne "NULL" && [$net getName] eq "${island}_tie_lo"}]
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set idle [expr {$idle && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
+      }
+    }
+    if {$idle} {
+      dict set free [$inst getName] $island
+    }
+  }
+  foreach {inst island} $ties {
+    set idle 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne "${island}_tie_lo" || [llength [$net getBTerms]] > 0} {
+        set idle 0
+        continue
+      }
+      foreach reader [$net getITerms] {
+        set owner [[$reader getInst] getName]
+        if {$reader ne $iterm && !([dict exists $free $owner] && [dict get $free $owner] eq $island)} {
+          set idle 0
+        }
+      }
+    }
+    if {$idle} {
+      dict set free [$inst getName] $island
+    }
+  }
+  return $free
+}
+
+set free [free_spares $block]
+set free_pins {}
+set free_flops 0
+dict for {name island} $free {
+  set inst [$block findInst $name]
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    incr free_flops
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set free_pins [get_full_name [sta::db_to_sta_pin $iterm]] 1
+    }
+  }
+}
+set used_spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![dict exists $free [$inst getName]]} {
+    incr used_spares
+  }
+}
+
 # FORWARD TRACE
 # A hold cell is followed through buffers, inverters and other hold cells to the pins that end a timing path.
 # Where it reaches other logic, the timer's fanout cone of that pin gives the endpoints.
@@ -237,8 +310,13 @@ foreach inst [$block getInsts] {
   }
 }
 set untimed 0
+set spare_ends 0
 foreach pin [concat [all_registers -data_pins] $gate_pins [all_outputs]] {
   set name [get_full_name $pin]
+  if {[dict exists $free_pins $name]} {
+    incr spare_ends
+    continue
+  }
   if {![dict exists $records $name]} {
     set record [endpoint_record $pin]
     if {[dict get $record class] eq "untimed"} {
@@ -358,6 +436,8 @@ puts $summary [format "%-30s %5d %5d %5d" total $total_cells $total_ends $total_
 puts $summary "HOLD $untimed endpoints are not timed for hold in this mode and are left out"
 puts $summary "HOLD $shared cells feed endpoints of more than one class; each counts once, in the class of its worst endpoint"
 puts $summary "HOLD $via_logic cells reach their endpoints through other logic, traced by the timer's fanout cone"
+puts $summary "HOLD [dict size $free] free spare cells ($free_flops flops, $spare_ends register inputs) are left out;\
+  $used_spares used spares count as design cells"
 close $summary
 
 if {$total_cells != [llength $hold_insts]} {

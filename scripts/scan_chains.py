@@ -5,10 +5,13 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_list import SPARE, TIE_NET
+
 SCAN_FLOP = re.compile(r"SDF[HL]x\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|HB)\w+_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"(INV|CKINV)\w+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"ICG\w+_ASAP7_75t_\w+$")
+SCAN_FLOP_INPUTS = ("D", "SI", "SE", "CLK")
 
 
 def read_netlist(path):
@@ -70,7 +73,25 @@ def main():
                 readers[net].append(("flop", name))
             elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
                 readers[net].append(("buffer", name))
-    scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
+    # A free spare flop, every input on its island's tie net and its output unread, is on no chain.
+    users = defaultdict(int)
+    for master, connections in instances.values():
+        for net in connections.values():
+            users[net] += 1
+
+    def free_spare(name, connections):
+        match = SPARE.match(name)
+        if not match:
+            return False
+        tie_net = TIE_NET.format(island=match.group(1))
+        driven = [net for pin, net in connections.items() if pin not in SCAN_FLOP_INPUTS]
+        return (all(connections.get(pin) == tie_net for pin in SCAN_FLOP_INPUTS)
+                and all(users[net] == 1 and net not in inputs | outputs for net in driven))
+
+    all_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
+    free_spares = {name for name in all_flops if free_spare(name, instances[name][1])}
+    used_spares = {name for name in all_flops - free_spares if SPARE.match(name)}
+    scan_flops = all_flops - free_spares
     if not scan_flops:
         raise SystemExit("scan chains: the netlist holds no scan flop")
 
@@ -140,6 +161,7 @@ def main():
     if missing:
         failures.append(f"{len(missing)} of {len(scan_flops)} scan flops are on no chain, such as {missing[0]}")
     print(f"{len(on_chain)} of {len(scan_flops)} scan flops on {args.chains} chains")
+    print(f"{len(free_spares)} free spare flops left out, {len(used_spares)} used spare flops among the scan flops")
 
     if args.order:
         failures += write_order(args, inputs, instances, order, failures)

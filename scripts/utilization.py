@@ -5,6 +5,8 @@ import re
 import subprocess
 import sys
 
+import spare_list
+
 FILL = re.compile(r"(FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 TAP = re.compile(r"TAPCELL\w*_ASAP7_75t_\w+$")
 
@@ -75,7 +77,7 @@ def read_def(path):
             elif words[0] == "END" and words[1:2] == ["COMPONENTS"]:
                 inside = False
             elif inside and words[0] == "-":
-                masters.append(words[2])
+                masters.append((words[1], words[2]))
     if units is None or die is None or not rows or not masters:
         raise SystemExit(f"utilization: {path} lacks units, die, rows or components")
     return units, die, rows, masters
@@ -92,6 +94,11 @@ def main():
     sizes, blocks = read_lefs(args.lefs)
     units, die, rows, masters = read_def(args.def_file)
     failures = []
+
+    # Free spares take their area apart from the cells, and used ones count as cells.
+    _, _, cell_masters, spare_nets = spare_list.read_def(args.def_file)
+    spares, _ = spare_list.classify(cell_masters, spare_nets, spare_list.pin_directions(args.lefs))
+    free = {name for name, spare in spares.items() if spare["free"]}
 
     # CORE
     # The core is the rows' bounding box, as the database has it.
@@ -127,18 +134,22 @@ def main():
 
     # UTILIZATION
     # Logic cells, taps and macros count; fill and decap only take up what is left.
-    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
-    for master in masters:
+    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "spares": 0.0}
+    for name, master in masters:
         if master not in sizes:
             raise SystemExit(f"utilization: no LEF size for {master}")
         if FILL.match(master):
             continue
-        kind = "macros" if master in blocks else "taps" if TAP.match(master) else "cells"
+        kind = ("spares" if name in free else "macros" if master in blocks else "taps" if TAP.match(master)
+                else "cells")
         area[kind] += sizes[master][0] * sizes[master][1]
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0) / units ** 2
-    used = sum(area.values())
+    used = area["cells"] + area["taps"] + area["macros"]
     print(f"utilization ({area['cells']:.1f} cells + {area['taps']:.1f} taps + {area['macros']:.1f} macros)"
           f" / {core_area:.1f} um2 core = {100 * used / core_area:.2f} %")
+    print(f"spares {len(free)} free cells, {area['spares']:.1f} um2 or {100 * area['spares'] / core_area:.2f} %"
+          f" of the core, {100 * (used + area['spares']) / core_area:.2f} % with them;"
+          f" {len(spares) - len(free)} used spares are among the cells")
 
     for failure in failures:
         print("FAIL " + failure)
