@@ -117,9 +117,9 @@ ci:
 	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) CI_ECO_CHECKS=$(CI_ECO_CHECKS) scripts/ci.sh
 
 # SIGN-OFF
-# The frozen block and its late change from their sources to GDS and views, the sign-off command on both and
-# the project's own checks on both layouts. Only SIGNOFF PASS on both with every own check passing signs the
-# block off.
+# The frozen block and its two late changes from their sources to GDS and views, the sign-off command on all
+# three and the project's own checks on the three layouts. Only SIGNOFF PASS on all three with every own check
+# passing signs the block off.
 SIGNOFF_ARGS ?=
 
 signoff:

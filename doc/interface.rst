@@ -10,8 +10,8 @@ reached over a register ring on ``ring_clk``. The packet outcomes and the
 rewrite are defined in *Molokai-SRH specification*, section Packet outcomes.
 
 The top module has one parameter, ``SKID_DEPTH`` (output skid entries, 4 to
-12, default 4). Both the frozen and the ECO database are built at the
-default.
+12, default 4). The frozen, the ECO and the metal database are all built at
+the default.
 
 Ports
 =====
@@ -126,7 +126,8 @@ Packet out
      - clk
      - [8:0] next hop on every beat of the packet. [31:9] zero in the frozen
        database. In the ECO database [31:9] are given in section Punt in the
-       ECO database
+       ECO database, and in the metal database in section Punt in the metal
+       database
    * - ``m_axis_tvalid``
      - out
      - 1
@@ -274,7 +275,8 @@ Output
 * Every packet taken leaves exactly once, in arrival order, unless a core
   reset discards it in flight.
 * A PRIMARY or UNSUPPORTED packet leaves with its bytes unchanged. A REPAIRED
-  packet, and in the ECO database a PUNTED one, leaves with the rewrite of
+  packet, and in the ECO and metal databases a PUNTED one, leaves with the
+  rewrite of
   *Molokai-SRH specification*, section Rewrite, and is up to 64 bytes, so at
   most one beat, longer.
 * ``m_axis_tkeep`` follows the input rules for the output length.
@@ -344,7 +346,8 @@ packet that would be REPAIRED with its egress next hop down at the recheck is
 PUNTED instead: it leaves marked for the slow path in ``m_axis_tuser[12:9]``.
 The frozen database has no PUNTED outcome, and its ``m_axis_tuser[12:9]``
 reads 0 on every beat. Everything else in this document holds for both
-databases.
+databases. Section Punt in the metal database gives what the second late
+change adds.
 
 Outcome
 -------
@@ -352,10 +355,10 @@ Outcome
 * A packet is PUNTED when decision rule 6 of *Molokai-SRH specification*,
   section Decision, applies and the egress next hop ``A[8:0]`` is down at the
   recheck. The rule's other packets stay REPAIRED.
-* PRIMARY and UNSUPPORTED packets are never punted, whatever the liveness of
-  any next hop. This covers a packet whose primary is up while its backup's
-  egress next hop is down, and an invalid adjacency entry whose [8:0] names a
-  down next hop.
+* In the ECO database PRIMARY and UNSUPPORTED packets are never punted,
+  whatever the liveness of any next hop. This covers a packet whose primary
+  is up while its backup's egress next hop is down, and an invalid adjacency
+  entry whose [8:0] names a down next hop.
 * A PUNTED packet leaves rewritten exactly as a REPAIRED packet would: the
   same bytes, the same growth and the same truncation rule.
 * The counters keep the logic of the frozen database. Section Counters
@@ -406,7 +409,8 @@ grown packet included.
    * - 1
      - egress next hop down at the recheck
    * - 2 to 7
-     - reserved, never produced
+     - reserved, never produced in the ECO database. The metal database
+       uses 2.
 
 Liveness around the recheck
 ---------------------------
@@ -480,6 +484,169 @@ counter 4 does not count it. No logic closes this window. To keep it short,
 the detection engine should resend the down egress next hops of the repair
 lists first, or the classifier should hold traffic until the resend has
 ended.
+
+Punt in the metal database
+==========================
+
+The second late change is made in metal alone, from spare cells, on the
+routed ECO database. In this metal database a packet to which decision rule 4
+(empty list) or rule 5 (invalid adjacency entry) of *Molokai-SRH
+specification*, section Decision, applies is marked for punt with reason 2, no
+repair path. Its primary is down and no repair is possible. It stays an
+UNSUPPORTED packet in every other respect. Everything in section Punt in the
+ECO database holds for the metal database, except its sideband and reason
+tables and its statement that UNSUPPORTED packets are never marked, which
+this section replaces. A mark alone does not make a packet PUNTED: PUNTED
+stays the outcome of rule 6 with the egress next hop down at the recheck.
+
+Outcome
+-------
+
+A packet is marked when ``m_axis_tuser[9]`` is 1. In the metal database the
+PUNTED packets (reason 1) and the UNSUPPORTED packets of rules 4 and 5
+(reason 2) are marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 14 16 10 18
+
+   * - decision
+     - outcome
+     - bytes
+     - ``m_axis_tuser[8:0]``
+     - reason
+     - counters
+   * - rule 1, ``P.valid`` 0
+     - UNSUPPORTED
+     - unchanged
+     - ``P[8:0]``
+     - 0
+     - 0, 3
+   * - rule 2, primary up
+     - PRIMARY
+     - unchanged
+     - ``P.primary``
+     - 0
+     - 0, 1
+   * - rule 3, unsupported class
+     - UNSUPPORTED
+     - unchanged
+     - ``P.primary``
+     - 0
+     - 0, 3
+   * - rule 4, empty list
+     - UNSUPPORTED
+     - unchanged
+     - ``P.primary``
+     - 2
+     - 0, 3
+   * - rule 5, invalid adjacency entry
+     - UNSUPPORTED
+     - unchanged
+     - ``P.primary``
+     - 2
+     - 0, 3
+   * - rule 6, egress next hop up at the recheck
+     - REPAIRED
+     - rewritten
+     - ``A[8:0]``
+     - 0
+     - 0, 2
+   * - rule 6, egress next hop down at the recheck
+     - PUNTED
+     - rewritten
+     - ``A[8:0]``
+     - 1
+     - 0, 2, 4
+
+A rewritten packet that ends before its insertion point is also counted by
+counter 5, punted or not.
+
+* Rules 4 and 5 apply only when the primary check (stage 3) reads the primary
+  down, so the events that decide a reason 2 mark are those that section
+  Failure events gives for the primary check. A packet whose primary is read
+  up is PRIMARY and leaves unmarked. The recheck plays no part in reason 2.
+* Rule 3 comes first. A packet of an unsupported class leaves unmarked even
+  when its list is empty or its adjacency entry is invalid. Rule 1 packets
+  stay unmarked whatever the liveness of ``P[8:0]``.
+* A reason 2 packet leaves with every byte unchanged and its down primary in
+  ``m_axis_tuser[8:0]``. It does not grow, and it is never truncated.
+* The mark is a data bit that travels with the packet, as for reason 1, and a
+  core reset discards marked packets in flight like any other.
+
+Sideband
+--------
+
+The sideband is the same on every beat of the packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - ``m_axis_tuser``
+     - PRIMARY, UNSUPPORTED by rules 1 and 3
+     - REPAIRED
+     - PUNTED
+     - UNSUPPORTED by rules 4 and 5
+   * - [8:0]
+     - next hop
+     - ``A[8:0]``
+     - ``A[8:0]``, the next hop found down
+     - ``P.primary``, the down primary
+   * - [9]
+     - 0
+     - 0
+     - 1, punt flag
+     - 1, punt flag
+   * - [12:10]
+     - 0
+     - 0
+     - 1, reason code
+     - 2, reason code
+   * - [31:13]
+     - 0
+     - 0
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reason
+     - meaning
+   * - 0
+     - not punted
+   * - 1
+     - egress next hop down at the recheck
+   * - 2
+     - no repair path, the primary down with an empty list or an invalid
+       adjacency entry
+   * - 3 to 7
+     - reserved, never produced
+
+The punt flag [9] is 1 for both reasons, and [12:10] is 0 exactly when [9]
+is 0.
+
+Counters
+--------
+
+The counter logic is unchanged, so a reason 2 packet is counted as the
+UNSUPPORTED packet that it is (section Counters gives each counter in the
+three databases). With traffic stopped, counter 0 is the sum of counters 1
+to 3, counter 4 is the number of reason 1 punts, counter 2 less counter 4
+the number of REPAIRED packets, and counter 3 the number of UNSUPPORTED
+packets, reason 2 included. No counter gives the number of reason 2 packets
+alone.
+
+After a core reset
+------------------
+
+The reason 2 mark follows the liveness vector, as the reason 1 mark does.
+After a core reset the vector is all up. Until the down state of a packet's
+primary has been resent early enough for that packet's primary check, a
+rule 4 or rule 5 packet leaves PRIMARY toward its down primary, unmarked, and
+counter 1 counts it.
 
 Register ring
 =============
@@ -697,21 +864,23 @@ Seven counters of 32 bits wrap at 2^32 and are cleared by a core reset.
    * - 2
      - rewritten packets. In the frozen database these are the REPAIRED
        packets, including those with the egress next hop down at the
-       recheck, and in the ECO database the REPAIRED and PUNTED packets.
+       recheck, and in the ECO and metal databases the REPAIRED and PUNTED
+       packets.
    * - 3
-     - UNSUPPORTED packets
+     - UNSUPPORTED packets, in the metal database those marked with reason
+       2 included
    * - 4
      - packets whose egress next hop was down at the recheck. In the frozen
-       database these are REPAIRED packets, and in the ECO database exactly
-       the PUNTED packets.
+       database these are REPAIRED packets, and in the ECO and metal
+       databases exactly the PUNTED packets, which carry reason 1.
    * - 5
      - truncated packets (rewritten and ending before the insertion point),
        punted or not
    * - 6
      - failure events taken at the port
 
-The counter logic is the same in both databases, so for the same traffic and
-liveness both count the same packets. A packet is counted four cycles before
+The counter logic is the same in the three databases, so for the same
+traffic and liveness they count the same packets. A packet is counted four cycles before
 its first beat appears on ``m_axis`` when nothing stalls, and a truncated
 packet once its last beat has been seen. When no packet is in flight, the
 counters match the packets seen on ``m_axis`` since the last core reset.
@@ -724,7 +893,7 @@ only when no packet is in flight from the first read to the last. During
 traffic, a value of counter 4 is never above a value of counter 2 read after
 it, unless counter 2 wrapped in between. With traffic stopped, counter 4 is
 the number of PUNTED packets and counter 2 less counter 4 the number of
-REPAIRED packets in the ECO database.
+REPAIRED packets in the ECO and metal databases.
 
 Where requests meet
 ===================

@@ -120,3 +120,154 @@ $(ECO_EQUIV_STAMP): $(ECO_NETLIST_STAMP) FORCE
 # THE WHOLE ECO
 eco: $(ECO_GDS_STAMP) $(ECO_ROUTE_IMAGE_STAMP) $(ECO_IMAGE_STAMP) $(ECO_VIEWS_STAMP) $(ECO_EQUIV_STAMP)
 	@cat $(ECO_LAYOUT_DIR)/reports/routed_summary.txt
+
+# SECOND LATE CHANGE SOURCES
+# The no-repair mark goes on top of the punt change, in a copy of its own.
+METAL_ECO_DIR := $(BUILD)/metal_eco
+METAL_ECO_SRC := $(METAL_ECO_DIR)/src
+METAL_ECO_PATCHES ?= $(ECO_PATCHES) eco/no_repair_rtl.patch eco/no_repair_model.patch eco/no_repair_tb.patch
+METAL_ECO_SOURCES_STAMP := $(METAL_ECO_SRC)/inputs.sha
+METAL_ECO_RTL_LIST := $(METAL_ECO_SRC)/files.f
+
+.PHONY: metal_eco_sources
+metal_eco_sources: $(METAL_ECO_SOURCES_STAMP)
+
+$(METAL_ECO_SOURCES_STAMP): FORCE
+	$(call stage,$(FROZEN_SOURCES) $(METAL_ECO_PATCHES),$(METAL_ECO_SRC),$(METAL_ECO_RTL_LIST),\
+	    rm -rf $(METAL_ECO_SRC)/rtl $(METAL_ECO_SRC)/tb $(METAL_ECO_SRC)/model && mkdir -p $(METAL_ECO_SRC) \
+	    && cp -r rtl tb model $(METAL_ECO_SRC)/ \
+	    && for file in $(METAL_ECO_PATCHES); do patch -s -p1 -d $(METAL_ECO_SRC) < $$file || exit 1; done \
+	    && sed -e 's|//.*||' -e '/^ *$$/d' -e 's|^|$(METAL_ECO_SRC)/|' $(RTL_LIST) > $(METAL_ECO_RTL_LIST))
+
+# SYNTHESIS OF THE TWICE-PATCHED RTL
+# The same script and constraints as the frozen netlist, as for the punt change. Sign-off proves the metal
+# netlist equal to it, and its stages guide the equivalence check.
+METAL_SYNTH_DIR := $(METAL_ECO_DIR)/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
+METAL_SYNTH_STAMP := $(METAL_SYNTH_DIR)/inputs.sha
+
+.PHONY: metal_synth metal_spare_synth metal_layout metal_gds metal_route_image metal_equivalence metal_eco
+metal_synth: $(METAL_SYNTH_STAMP)
+	@cat $(METAL_SYNTH_DIR)/summary.txt
+
+$(METAL_SYNTH_STAMP): $(METAL_ECO_SOURCES_STAMP) FORCE
+	$(call stage,$(METAL_ECO_RTL_LIST) $(METAL_ECO_SRC)/rtl/*.v $(SDC) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES),\
+	    $(SYNTH_VERSION) SKID_DEPTH=$(SKID_DEPTH),$(METAL_SYNTH_NETLIST),\
+	    rm -rf $(METAL_SYNTH_DIR)/stages && $(call synthesize,$(METAL_SYNTH_DIR),$(METAL_ECO_RTL_LIST)) \
+	    || { tail -20 $(METAL_SYNTH_DIR)/synth.log; exit 1; })
+
+# SYNTHESIS ONTO THE SPARES
+# The twice-patched RTL again, mapped onto the spare cells' logic masters alone and the plain twin of the spare
+# flop, for the patch. The delay cell is kept for hold.
+SPARE_LOGIC := $(shell sed -n '/^set spare_mix {/,/^}/p' flow/settings.tcl \
+    | awk 'NF == 3 && $$1 != "set" && $$1 != "flop" && $$1 != "delay" {print $$2}')
+SPARE_FLOP_TWIN := DFFHQNx1_ASAP7_75t_L
+METAL_SPARE_SYNTH_DIR := $(METAL_ECO_DIR)/spare_synth
+METAL_SPARE_NETLIST := $(METAL_SPARE_SYNTH_DIR)/$(TOP).v
+METAL_SPARE_SYNTH_STAMP := $(METAL_SPARE_SYNTH_DIR)/inputs.sha
+
+metal_spare_synth: $(METAL_SPARE_SYNTH_STAMP)
+	@cat $(METAL_SPARE_SYNTH_DIR)/summary.txt
+
+$(METAL_SPARE_SYNTH_STAMP): $(METAL_ECO_SOURCES_STAMP) FORCE
+	$(call stage,$(METAL_ECO_RTL_LIST) $(METAL_ECO_SRC)/rtl/*.v $(SDC) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES),\
+	    $(SYNTH_VERSION) SKID_DEPTH=$(SKID_DEPTH) $(SPARE_LOGIC) $(SPARE_FLOP_TWIN),$(METAL_SPARE_NETLIST),\
+	    rm -rf $(METAL_SPARE_SYNTH_DIR)/stages && $(call synthesize,$(METAL_SPARE_SYNTH_DIR),$(METAL_ECO_RTL_LIST),$(SPARE_LOGIC) $(SPARE_FLOP_TWIN)) \
+	    || { tail -20 $(METAL_SPARE_SYNTH_DIR)/synth.log; exit 1; })
+
+# PATCH
+# Against the punt database's own netlist, so that the cones' leaves carry the layout's names. The scan outputs
+# are left out, since the RTL ties them low, and so are the free spares.
+METAL_PATCH := $(METAL_ECO_DIR)/patch.tcl
+METAL_PATCH_STAMP := $(METAL_ECO_DIR)/patch/inputs.sha
+
+$(METAL_PATCH_STAMP): $(ECO_LAYOUT_STAMP) $(METAL_SPARE_SYNTH_STAMP) FORCE
+	$(call stage,$(ECO_LAYOUT_DIR)/final.v $(METAL_SPARE_NETLIST) scripts/eco_cones.py,,$(METAL_PATCH),\
+	    python3 scripts/eco_cones.py --frozen $(ECO_LAYOUT_DIR)/final.v --patched $(METAL_SPARE_NETLIST) --out $(METAL_PATCH) \
+	    --report $(METAL_ECO_DIR)/patch/cones.txt --skip-port 'scan_out*' --spares spare_ \
+	    $(addprefix --lib ,$(SLOW_LIBS)) $(filter %.lef,$(KIT_FILES)) > $(METAL_ECO_DIR)/patch/cones.log 2>&1 \
+	    || { tail -5 $(METAL_ECO_DIR)/patch/cones.log; exit 1; })
+
+# METAL-ONLY CHANGE ON THE PUNT DATABASE
+# The patch takes free spares and is routed, then the patch's ends that miss hold take spare pads on the routed
+# extraction, a second pass checks them on the padded layout's extraction, and the summary times both corners.
+METAL_LAYOUT_DIR := $(METAL_ECO_DIR)/layout
+METAL_LAYOUT_STAMP := $(METAL_LAYOUT_DIR)/metal_eco/inputs.sha
+METAL_ENV = $(LAYOUT_ENV) FLOW_BUILD=$(METAL_LAYOUT_DIR) ECO_START=$(ECO_LAYOUT_DIR)/final.odb ECO_PATCH=$(METAL_PATCH) \
+    TOP_NAME=$(TOP)
+
+# $(call metal_step,SCRIPT)
+metal_step = $(METAL_ENV) $(PNR_RUN) -log $(METAL_LAYOUT_DIR)/metal_eco/$(1).log flow/$(1).tcl \
+    > $(METAL_LAYOUT_DIR)/metal_eco/$(1).out 2>&1 || { tail -20 $(METAL_LAYOUT_DIR)/metal_eco/$(1).out; exit 1; }
+
+# $(call metal_hold,IN,OUT,LAST): pads the patch's ends on IN's extraction and writes OUT; the last pass only
+# checks, and stops if an end is still under the margin.
+metal_hold = $(METAL_ENV) METAL_HOLD_IN=$(1) METAL_HOLD_OUT=$(2) METAL_HOLD_LAST=$(3) $(PNR_RUN) \
+    -log $(METAL_LAYOUT_DIR)/metal_eco/metal_hold_$(2).log flow/metal_hold.tcl > $(METAL_LAYOUT_DIR)/metal_eco/metal_hold_$(2).out 2>&1 \
+    || { tail -20 $(METAL_LAYOUT_DIR)/metal_eco/metal_hold_$(2).out; exit 1; }
+
+metal_layout: $(METAL_LAYOUT_STAMP)
+	@cat $(METAL_LAYOUT_DIR)/reports/routed_summary.txt $(METAL_LAYOUT_DIR)/reports/padded_hold.txt \
+	    $(METAL_LAYOUT_DIR)/reports/final_hold.txt | cut -c1-200
+
+$(METAL_LAYOUT_STAMP): $(ECO_LAYOUT_STAMP) $(METAL_PATCH_STAMP) FORCE
+	$(call stage,$(ECO_LAYOUT_DIR)/final.odb $(METAL_PATCH) flow/metal_eco.tcl flow/metal_hold.tcl flow/metal_procs.tcl \
+	    flow/summary.tcl flow/routed_summary.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	    $(METAL_LAYOUT_DIR)/final.odb $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.v,\
+	    mkdir -p $(METAL_LAYOUT_DIR)/reports $(METAL_LAYOUT_DIR)/metal_eco && $(call metal_step,metal_eco) \
+	    && $(call metal_hold,patch,padded,0) && $(call metal_hold,padded,final,1) && $(call metal_step,summary))
+
+# GDS, PICTURE AND VIEWS OF THE METAL DATABASE
+METAL_GDS_STAMP := $(METAL_LAYOUT_DIR)/gds/inputs.sha
+METAL_ROUTE_IMAGE_STAMP := $(METAL_LAYOUT_DIR)/route_image/inputs.sha
+METAL_VIEWS_STAMP := $(METAL_LAYOUT_DIR)/views/inputs.sha
+
+metal_gds: $(METAL_GDS_STAMP)
+metal_route_image: $(METAL_ROUTE_IMAGE_STAMP)
+views: $(METAL_VIEWS_STAMP) $(METAL_GDS_STAMP)
+
+$(METAL_GDS_STAMP): $(METAL_LAYOUT_STAMP) FORCE
+	$(call stage,$(METAL_LAYOUT_DIR)/final.def $(CELL_GDS) $(GDS_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt,\
+	    $(shell $(GDS_TOOL) -v 2>/dev/null) $(GDS_EMPTY),$(METAL_LAYOUT_DIR)/final.gds,$(call gds_merge,$(METAL_LAYOUT_DIR)))
+
+$(METAL_ROUTE_IMAGE_STAMP): $(METAL_LAYOUT_STAMP) FORCE
+	$(call stage,$(METAL_LAYOUT_DIR)/final.def flow/route_image.tcl,$(shell $(IMAGE_TOOL) -version 2>/dev/null) $(ROUTE_IMAGE_WIDTH),\
+	    $(METAL_LAYOUT_DIR)/reports/routed.png,$(call route_picture,$(METAL_LAYOUT_DIR)))
+
+$(METAL_VIEWS_STAMP): $(METAL_LAYOUT_STAMP) FORCE
+	$(call stage,$(METAL_LAYOUT_DIR)/final.odb $(VIEW_INPUTS) $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	    $(call view_files,$(METAL_LAYOUT_DIR)),$(call views,$(METAL_LAYOUT_DIR)))
+
+# EQUIVALENCE OF THE METAL NETLIST
+# The routed netlist against the twice-patched RTL in functional mode, with the plain synthesis's stages as
+# the checker's hints; those of the synthesis onto the spares match nothing in the layout. The checker pairs
+# registers by name first, so in its copy each used spare flop takes the name of the register that it holds,
+# from the metal stage's record.
+METAL_NETLIST_DIR := $(METAL_ECO_DIR)/netlist
+METAL_EQUIV_DIR := $(METAL_ECO_DIR)/equivalence
+METAL_NETLIST_STAMP := $(METAL_NETLIST_DIR)/inputs.sha
+METAL_EQUIV_STAMP := $(METAL_EQUIV_DIR)/inputs.sha
+
+metal_equivalence: $(METAL_EQUIV_STAMP)
+	@tail -1 $(METAL_EQUIV_DIR)/equivalence.log
+
+$(METAL_NETLIST_STAMP): $(METAL_LAYOUT_STAMP) $(METAL_SYNTH_STAMP) FORCE
+	$(call stage,$(METAL_LAYOUT_DIR)/final.odb $(METAL_LAYOUT_DIR)/reports/metal_patch.txt $(METAL_SYNTH_NETLIST) flow/netlist.tcl \
+	    scripts/drop_output.py scripts/spare_names.py,$(PNR_VERSION),$(METAL_NETLIST_DIR)/$(TOP).v,\
+	    rm -rf $(METAL_NETLIST_DIR)/stages && cp -r $(METAL_SYNTH_DIR)/stages $(METAL_NETLIST_DIR)/stages \
+	    && env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_BUILD=$(METAL_LAYOUT_DIR) NETLIST_DB=$(METAL_LAYOUT_DIR)/final.odb \
+	    NETLIST_OUT=$(METAL_NETLIST_DIR)/$(TOP)_scan.v $(PNR_RUN) flow/netlist.tcl > $(METAL_NETLIST_DIR)/netlist.log 2>&1 \
+	    && python3 scripts/drop_output.py $(METAL_NETLIST_DIR)/$(TOP)_scan.v $(METAL_NETLIST_DIR)/$(TOP)_ports.v scan_out \
+	    && python3 scripts/spare_names.py $(METAL_NETLIST_DIR)/$(TOP)_ports.v $(METAL_NETLIST_DIR)/$(TOP).v \
+	    $(METAL_LAYOUT_DIR)/reports/metal_patch.txt)
+
+$(METAL_EQUIV_STAMP): $(METAL_NETLIST_STAMP) FORCE
+	$(call stage,$(METAL_ECO_RTL_LIST) $(METAL_ECO_SRC)/rtl/*.v $(METAL_NETLIST_DIR)/$(TOP).v $(EQUIV_JOB) tools/tools.mk $(SLOW_LIBS),\
+	    $(SYNTH_VERSION) $(EQUIV_VERSION) SKID_DEPTH=$(SKID_DEPTH),$(METAL_EQUIV_DIR)/report.json,\
+	    rm -f $(METAL_EQUIV_DIR)/report.json && $(call reference,$(METAL_EQUIV_DIR),scan_out,$(METAL_ECO_RTL_LIST)) \
+	    && $(call equivalence,$(METAL_ECO_DIR),equivalence,netlist,scan_en: 0) \
+	    || { tail -5 $(METAL_EQUIV_DIR)/equivalence.log; exit 1; })
+
+# THE WHOLE METAL CHANGE
+metal_eco: $(METAL_GDS_STAMP) $(METAL_ROUTE_IMAGE_STAMP) $(METAL_VIEWS_STAMP) $(METAL_EQUIV_STAMP)
+	@cat $(METAL_LAYOUT_DIR)/reports/routed_summary.txt

@@ -26,12 +26,20 @@ eco_function() {
 }
 step eco_function eco_function
 
+# SECOND LATE CHANGE FUNCTION
+metal_function() {
+    make --no-print-directory metal_eco_sources \
+        && signoff_step build/ci/metal_function.log run signoff/molokai_metal_eco.toml --only "$CI_ECO_CHECKS" --out build/ci/metal_function -j 8
+}
+step metal_function metal_function
+
 # MODEL SELF-CHECK
 step model make --no-print-directory model_check
 
 # FLOW THROUGH PLACEMENT
 step placement make --no-print-directory place_report
 step floorplan make --no-print-directory check_floorplan
+step spares_fault make --no-print-directory check_spares_fault CHECK_DEF=build/layout/5_place.def CHECKS_DIR=build/ci/checks
 step equivalence make --no-print-directory equivalence_placed
 step early signoff_step build/ci/early.log run signoff/molokai.toml --early build/layout/5_place.def --out build/ci/early -j 8
 

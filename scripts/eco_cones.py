@@ -9,6 +9,7 @@ differently in many places, so the cones are compared by function, not by struct
 the result proves what the words only sample.
 """
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import re
@@ -245,6 +246,11 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--skip-port", action="append", default=[],
+                        help="output ports, as patterns, that the comparison leaves out")
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="cells of the frozen netlist whose names start with PREFIX are spares, which the "
+                             "comparison leaves out")
     parser.add_argument("lefs", nargs="+")
     args = parser.parse_args()
 
@@ -260,10 +266,16 @@ def main():
     # CHANGED ENDPOINTS
     changed = []
     for key, net in sorted(patched_ends.items()):
+        if not key[0] and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.skip_port):
+            continue
         if key not in frozen_ends or frozen_signature(frozen_ends[key]) != patched_signature(net):
             changed.append(key)
+
+    def spare(name):
+        return bool(args.spares) and name.startswith(args.spares)
+
     removed = sorted(name for name in frozen.instances
-                     if frozen.is_boundary(name) and name not in patched.instances)
+                     if frozen.is_boundary(name) and name not in patched.instances and not spare(name))
     added = sorted(name for name in patched.instances
                    if patched.is_boundary(name) and name not in frozen.instances)
     if removed:

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds the frozen block and its late change to GDS with their views, runs the whole sign-off on both and
-# the project's own checks on both layouts, and ends with one count line.
+# Rebuilds the frozen block and its two late changes to GDS with their views, runs the whole sign-off on all
+# three and the project's own checks on the three layouts, and ends with one count line.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,9 +13,16 @@ eco="CHECKS_DIR=build/eco/checks CHECK_DB=build/eco/layout/final.odb CHECK_DEF=b
 # may differ by up to eight.
 eco_scan="CHECK_NETLIST=build/eco/synth/molokai.v CHECK_LIMITS=signoff/molokai_eco.limits.toml CHAIN_SPREAD=8"
 
+# The metal change splices each of its ten spare flops into the chain of its nearest flop on the same clock net,
+# on top of the punt change's seven.
+metal="CHECKS_DIR=build/metal_eco/checks CHECK_DB=build/metal_eco/layout/final.odb CHECK_DEF=build/metal_eco/layout/final.def"
+# Its cells are the punt change's, so the outline is judged against the punt netlist's area.
+metal_scan="CHECK_NETLIST=build/eco/synth/molokai.v CHECK_LIMITS=signoff/molokai_metal_eco.limits.toml CHAIN_SPREAD=18"
+
 # LAYOUTS AND VIEWS
 step layout make --no-print-directory gds route_image
 step eco make --no-print-directory eco
+step metal_eco make --no-print-directory metal_eco
 step views make --no-print-directory views
 
 # SIGN-OFF
@@ -27,10 +34,12 @@ signoff_run() {
 }
 step signoff signoff_run molokai
 step eco_signoff signoff_run molokai_eco
+step metal_signoff signoff_run molokai_metal_eco
 
 # OWN CHECKS ON BOTH LAYOUTS
 step scan_shift make --no-print-directory check_scan_shift $frozen
 step scan_layout make --no-print-directory check_scan_layout $frozen
+step spares_fault make --no-print-directory check_spares_fault $frozen
 step four_state make --no-print-directory check_four_state
 step vt_share make --no-print-directory check_vt_share $frozen
 step utilization make --no-print-directory check_utilization $frozen
@@ -42,5 +51,12 @@ step eco_four_state make --no-print-directory check_four_state $eco SYNTH_NETLIS
 step eco_vt_share make --no-print-directory check_vt_share $eco
 step eco_utilization make --no-print-directory check_utilization $eco
 step eco_clock_tree make --no-print-directory check_clock_tree $eco
+
+step metal_scan_shift make --no-print-directory check_scan_shift $metal
+step metal_scan_layout make --no-print-directory check_scan_layout $metal $metal_scan
+step metal_four_state make --no-print-directory check_four_state $metal SYNTH_NETLIST=build/metal_eco/synth/molokai.v
+step metal_vt_share make --no-print-directory check_vt_share $metal
+step metal_utilization make --no-print-directory check_utilization $metal
+step metal_clock_tree make --no-print-directory check_clock_tree $metal
 
 summary signoff
