@@ -313,3 +313,228 @@ the ECO script as well.
        the counters in Counters. The plan's Late change refers to them and
        keeps the structure.
      - none, a document check only
+
+Second late change
+==================
+
+The specification of the second late change (*Molokai-SRH ports and
+registers*, section Punt in the metal database, and *Molokai-SRH
+specification*, section Second late change) was reviewed in the same way,
+together with its patches, the metal flow and the reports of a trial build of
+the metal database, which is not yet a recorded run. Timing figures marked as
+the router's come from that trial database with the router's own extraction,
+not from sign-off. M8 is a fault of the trial database. M2, M7 and M9 stop or
+weaken its checks, and the other rows are document faults or cases that hold.
+M1, M2, M7, M8 and M10 are fixed as their fix column says, in the documents,
+the sign-off script and the metal stages. M9 is answered in its row. A later
+trial found one more fault that no row names: the metal patch then ended its
+cones at nets of equal random words and took a wrong one (run R12), so the
+cones are now copied whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A reason 2 packet against the punt database's statements. Counter 4
+       counts ``repaired & egress_down`` as before, so it never counts a
+       reason 2 packet, and reason 2 packets are never rewritten. Section
+       Punt in the ECO database still says that a marked packet is PUNTED
+       and that UNSUPPORTED packets are never punted. The metal section
+       inherits that section "except where this section says otherwise"
+       without naming what it replaces. A testbench that reads
+       ``m_axis_tuser[9]`` = 1 as PUNTED expects a rewrite and counts in
+       counters 2 and 4 for an unchanged packet. The plan's Decision rules 4
+       and 5 and its Unsupported packets say nothing of the mark.
+     - minor
+     - The metal section names the statements that it replaces (the
+       never-punted bullet, the sideband and the reason table) and says that
+       a mark alone does not make a packet PUNTED. The plan's rules 4 and 5
+       refer to the metal section.
+     - ``test=no_repair`` (counters after the back-to-back mix) for the
+       logic. The wording is a document check only.
+   * - M2
+     - Free spares in the floorplan and scan check. On the trial DEF the check
+       finds 1,549 free spares (269 flops) and 32 used, every input of a free
+       spare on its island's tie net and every spare fixed, and the chains
+       pass with a spread of 18. The check as the sign-off script calls it
+       still fails, because it takes its utilization from the netlist
+       synthesized onto the spares: (8,365.6 + 11,938.1) / 35,917.6 um2 =
+       56.53 % against 54 % with 0.5 % tolerance. With the punt netlist the
+       same DEF passes every check.
+     - moderate
+     - The metal layout's floorplan and scan check reads the punt change's
+       synthesized netlist, since the metal change adds no cell.
+     - the floorplan and scan check, run by hand on the trial DEF with both
+       netlists. ``make signoff`` has not run it.
+   * - M3
+     - A master that the kit lacks. The spare step looks up every master of
+       the mix and stops before it places an island, so the frozen flow
+       stops and no metal build can start. A master that the kit has but
+       the mix lacks (a tie-high cell for a constant, a clock gate, another
+       flop) can still come out of synthesis, which keeps tie cells and clock
+       gates. The metal stage then stops when it claims that master ("no free
+       spare ... is left"), and the hold stage stops when neither a delay
+       cell nor a buffer is left.
+     - none
+     - None needed: holds because every missing master stops a stage before
+       the database is written.
+     - not run with a missing master. Read from the spare, metal and hold
+       scripts.
+   * - M4
+     - Rule 4 looks like rule 1 at stage 9. The RTL carries the frozen
+       ``s6_repair`` (valid entry, primary read down, supported class) in
+       ``s7_repair`` and ``s8_repair``, and ``s9_no_repair`` is
+       ``s8_repair & ~repaired``. That is 1 for rules 4 and 5 only, because
+       rule 1 has no valid entry, rule 2 an up primary, rule 3 an unsupported
+       class, and rule 6 is repaired. The new registers load on the same
+       stage clocks as their neighbours, so a stall keeps them with their
+       packet. In the layout they hang on the leaves of ``s7_relookup``,
+       ``s8_relookup`` and ``s9_next_hop``.
+     - none
+     - None needed: holds because ``s6_repair`` already holds rules 1 to 3
+       out.
+     - ``test=no_repair`` (both rules in every class, tagged and untagged,
+       and rules 1 and 3 on the same entries unmarked)
+   * - M5
+     - Island pitch against the 20 um bound. The spare step sweeps every
+       site of every row against the islands' boxes and stops if one lies out
+       of reach. It reports 93 islands and the farthest site 18.87 um from an
+       island. The bound is to an island, not to a spare of a given master,
+       which can lie up to 4.4 um further inside a two-row island. The change
+       uses two of the three flops on each of islands 05_05, 06_05, 06_06 and
+       09_07, and nothing measures the reach of the spares that are left.
+     - none
+     - None needed: holds because the pitch leaves 1.1 um of margin and the
+       step stops on a miss. The next change should measure the reach of the
+       free spares of each master.
+     - the spare step of the frozen flow (R12)
+   * - M6
+     - The head bit that drives ``m_axis_tuser[11]`` is spare
+       ``spare_09_06_flop1`` at (153.5, 109.9) um. It joins the head gate's
+       leaf net ``clknet_leaf_1__017622_`` 8 um from its buffer. At SS its
+       clock arrives at 236.7 ps against 237.0 ps at ``head[584]``, and
+       ``m_axis_tuser[11]`` has 223.9 ps of setup slack at SS and 98.0 ps of
+       hold at FF (the router's figures). The port registers still line up.
+     - none
+     - None needed: holds because the flop shares the head's leaf net and
+       lies nearer its buffer than ``head[584]`` does (10 um).
+     - the trial database, timed with the router's extraction. Sign-off's
+       port-skew check has not run on the metal database.
+   * - M7
+     - Hold met without new cells. No cell is added, removed or moved, and
+       hold at FF is 8.4 ps. But the hold stage compares the timer's pin
+       names, with plain brackets, against the database's instance names,
+       whose brackets are escaped. Every register with an index therefore
+       drops out of the end set. ``u_byte_realigner.extra_data[67]`` and
+       ``middle_next_hop[0]`` sit on the two leaf nets that gained
+       ``out_no_repair`` and ``middle_no_repair``. Their hold falls from
+       9.6 ps and 9.1 ps in the punt database to 8.4 ps and 8.7 ps, under the
+       9 ps routed margin. The log calls them "no patch end", and they get no
+       pad. The record gives the worst patch end as 13.1 ps at
+       ``spare_05_05_flop0/D`` (the router's figures).
+     - moderate
+     - The hold stage matches ends by the database's own objects, or strips
+       the escapes before it compares. It pads both ends from spare delay
+       cells and stops if a patch end stays under the margin. The record is
+       made again.
+     - the metal stage's hold record (run R12: two spare delay cells pad
+       ``extra_data[67]`` and ``middle_next_hop[0]``, and the second pass
+       finds every patch end at 9 ps or more) and sign-off's hold check on
+       the metal database
+   * - M8
+     - ``m_axis_tuser[10]`` follows ``[9]``. The punt change drives ``[10]``
+       through two buffers from the ``m_axis_tuser[9]`` port net. The metal
+       stage moves only the input of ``[9]``'s port buffer to the NAND of the
+       two head bits, so a reason 2 packet leaves with ``[12:9]`` = 0111,
+       reason 3, not 0101. The timer shows the path from
+       ``spare_09_06_flop1`` through ``spare_10_06_nand0`` and
+       ``eco_output_m_axis_tuser_9_9401`` to ``m_axis_tuser[10]``. The cone
+       finder sees ``[10]`` unchanged in function, because the shared port
+       net lies beyond what it compares.
+     - serious
+     - Before the metal stage moves a port buffer's input, it moves every
+       other load on that buffer's output net to the buffer's old input net,
+       so that ``[10]`` reads the reason 1 bit again. Equivalence and a
+       netlist run of ``test=no_repair`` on the routed metal netlist must
+       pass before the database is recorded.
+     - the equivalence of the routed metal netlist with the patched RTL,
+       and sign-off's gate-level runs of the bench, ``test=no_repair`` and
+       ``test=punt`` among them, on the routed metal netlist (run R12)
+   * - M9
+     - The metal sign-off configuration names as its netlist the RTL
+       synthesized onto the spares' masters: 57,521 cells, the whole design
+       with unscanned flops. The sign-off script's four-state check also
+       reads that netlist. The metal database holds the punt netlist and 32
+       spares instead, so netlist runs, equivalence and the four-state
+       check would judge a netlist that is not in it. The ten used spares
+       also keep their spare names (``spare_09_06_flop1`` holds
+       ``u_egress.head[586]``). The tool notes rely on register names for
+       sign-off's register-by-register pairing.
+     - moderate
+     - The twice-patched RTL is synthesized twice: with the frozen script,
+       as for the punt change, which the configuration names and the
+       four-state check reads, and onto the spares' masters, which only
+       makes the patch. Sign-off proves the routed netlist equal to the first
+       and runs the bench on both. The project's own equivalence step proves
+       the routed metal netlist against the RTL, with each used spare flop
+       given its register's name from the patch record in the checker's
+       copy.
+     - not run. The equivalence target of the metal change was not built in
+       the trial.
+   * - M10
+     - The metal section gives the counters a table and relations of its own,
+       and a counters column in its outcome table, beside Counters in
+       Register ring, which already names the metal database. P8 removed
+       such copies because they drift apart.
+     - minor
+     - The metal section drops its counter table and refers to Counters for
+       each counter. It keeps the relations with traffic stopped, which the
+       change's statement asks for, and the outcome table keeps its column.
+     - none, a document check only
+   * - M11
+     - Rule 5 whose adjacency entry names a down or an up next hop (305).
+       The recheck reads 305's bit, but ``repaired`` is 0, so neither reason
+       1 nor counter 4 follows. The mark is reason 2 either way.
+     - none
+     - None needed: holds because the recheck acts only through
+       ``repaired``.
+     - ``test=punt`` (305 down, reason 2), ``test=no_repair`` (305 up)
+   * - M12
+     - A failure event on ``P.primary`` near the primary check. The reason 2
+       mark follows the primary check's rule in Failure events. An event
+       taken in cycle c0 or earlier is seen and one taken in u - 12 or later
+       is not. With nothing stalled the bounds meet at c0 and c0 + 1.
+     - none
+     - None needed: holds because the mark is the stage-3 decision carried
+       on.
+     - ``test=no_repair`` (up and down events from c0 - 1 to c0 + 2, no
+       stall). No test moves the primary check with stalls, so the free
+       window is not tested.
+   * - M13
+     - Reason 1 and reason 2 back to back under backpressure, with the extra
+       beats of grown packets in the skid. Every skid entry carries the new
+       bit, and an extra beat takes its packet's bit, which is 0 because only
+       rewritten packets grow.
+     - none
+     - None needed: holds because the bit travels with the next hop.
+     - ``test=no_repair`` (three phases of 24 packets, the output held
+       half the time, for long stretches and at random, with the sideband
+       checked on every beat)
+   * - M14
+     - A core reset while a reason 2 packet leaves, and packets in the first
+       cycle after it. The cut packet is discarded, the new flops have no
+       reset and need none, and a packet whose primary has not yet been
+       resent leaves PRIMARY and unmarked, as section After a core reset
+       states.
+     - none
+     - None needed: holds because the mark is data and the valid bits are
+       reset.
+     - ``test=no_repair`` (packet cut by the reset, a marked packet taken
+       in the first cycle after it, then a PRIMARY one whose primary was not
+       resent)

@@ -9,11 +9,14 @@ what the layout and the run records add.
 Views
 -----
 
-Two databases are handed over: the frozen block and the late change (punt on a down egress next hop),
-which is an ECO on the frozen routed database with the same outline, pins and macro placements. ``make
-views`` builds both sets, and ``make signoff`` rebuilds both from the sources. Views are built, not kept
-in the repository. The file names are the same in both folders, ``build/layout/`` for the frozen block
-and ``build/eco/layout/`` for the ECO.
+Three databases are handed over: the frozen block, the late change (punt on a down egress next hop),
+which is an ECO on the frozen routed database, and the second late change (punt with reason 2 when no
+repair path exists), which is made in metal alone from spare cells on the ECO's routed database. All
+three have the same outline, pins and macro placements, and the second change keeps every cell of the
+first. ``make views`` builds the three sets, and ``make signoff`` rebuilds them from the sources. Views
+are built, not kept in the repository. The file names are the same in every folder, ``build/layout/``
+for the frozen block, ``build/eco/layout/`` for the ECO and ``build/metal_eco/layout/`` for the metal
+database.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +51,16 @@ and ``build/eco/layout/`` for the ECO.
      - ``views/molokai_scan_chains.txt``
      - pattern generation for the tester: chain, position from ``scan_in``, instance, clock, and the
        flop's polarity against ``scan_in``, traced from the routed netlist by ``scripts/scan_chains.py``
+   * - spare cells
+     - ``views/molokai_spares.txt``
+     - later changes in metal alone: each spare's instance, master, lower-left corner in um and whether
+       it is free or used, written from the routed DEF by ``scripts/spare_list.py``
 
-The two databases differ only in the late change's cells and nets (the ECO run record counts them), and
-in ``m_axis_tuser[9]`` and ``[10]``, which the ECO drives and the frozen block ties to 0. The SRAM macros
+The frozen and ECO databases differ only in the late change's cells and nets (the ECO run record counts
+them), and in ``m_axis_tuser[9]`` and ``[10]``, which the ECO drives and the frozen block ties to 0. The
+metal database has the ECO's cells, fill included, in the same places. Only spares change their nets,
+and ``m_axis_tuser[11]`` is driven as well (its run record lists the spares used and the nets routed
+again). The SRAM macros
 are the kit's fakeram models. Their LEF and Liberty come from the platform, and their layout is a black
 box, so the chip's own SRAM views must replace them at the top.
 
@@ -103,6 +113,19 @@ Pins
 - Failure events on the north edge, above the liveness vector.
 - Ring, scan, ``ring_clk`` and ``ring_rst_n`` on the south edge, in the ring corner west of the macros.
 
+Spare cells
+-----------
+
+- Every database carries 93 islands of 17 spare cells each (3 scan flops, inverters, buffers, a delay
+  cell, NAND2, NOR2, AOI22, OAI22, AO22, XNOR2 and a tie-low cell), on a 16.2 um grid, with no site more
+  than 20 um from an island. Their names start with ``spare_``, and a free spare has every input on its
+  island's tie net ``spare_CC_LL_tie_lo`` and its output open.
+- A free spare flop is on no chain and no clock net. Spare cells other than flops and tie cells carry
+  dont_touch in the database, and the tie nets do too, so that the top's tools leave them alone.
+- A change in metal alone takes free spares from the spare list of the database it starts from. A used
+  spare flop must join its stage's clock net and a chain, with a spare inverter for polarity, as the
+  metal database's flops do.
+
 Test
 ----
 
@@ -118,5 +141,10 @@ Test
   delay cell, so that the SE pins beside the pin still meet hold when it changes right at the edge.
 - The ECO's seven new flops are scan flops, each spliced into the chain of its nearest frozen neighbour
   with an inverter after it on the scan path, so those chains keep their polarity and grow by one flop for
-  each new flop. In the ECO database chains 8, 9 and 14 have one flop more and chains 11 and 12 two, so
-  the longest chain has 1,091 flops.
+  each new flop. In the ECO database chains 3, 4, 6, 7 and 9 have one flop more and chain 5 two, so the
+  longest chain has 1,090 flops.
+- The metal database's ten flops are spare flops, spliced the same way with a spare inverter each. Against
+  the ECO database, chains 2, 4, 6, 7 and 9 gain one flop, chain 5 two and chain 3 three, so chain 3 has
+  1,093 flops, the longest, and chain 15 keeps its 209.
+- Free spare flops are on no chain. Patterns need no change for them, since their clocks and inputs are
+  tied low.

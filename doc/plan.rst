@@ -283,9 +283,10 @@ hops, 1 meaning up. The decision takes the first rule that applies:
 #. The parse class is UNSUPPORTED. The outcome is UNSUPPORTED with next hop
    ``P.primary``.
 #. The list is empty (``k`` = 0). The outcome is UNSUPPORTED with next hop
-   ``P.primary``.
+   ``P.primary``. In the metal database the packet is also marked for punt
+   with reason 2 (section Second late change).
 #. The adjacency entry ``A`` is invalid. The outcome is UNSUPPORTED with next
-   hop ``P.primary``.
+   hop ``P.primary``, marked with reason 2 in the metal database.
 #. Otherwise the outcome is REPAIRED with next hop ``A[8:0]``, and the packet
    is rewritten. If the egress next hop is down at the recheck (stage 8), the
    packet still leaves on the repair path and is counted as egress-down. In
@@ -869,8 +870,105 @@ M2 rails. The rails' 6.3 mV sets the largest spacing of the via stacks over the
 densest cells, and the mesh's 6.3 mV sets the strap width and pitch. On
 the workload's activity the block draws 97.9 mW at the slow corner (SS),
 71.9 mW of it in the macros by their Liberty power and the figures
-above, and the static drop at the slow corner is 0.92% (5.8 mV) on the
-worse rail (run R10).
+above, and the static drop at the slow corner is 0.66% (4.2 mV) on the
+worse rail (run R12).
+
+Spare cells
+===========
+
+The frozen layout carries islands of spare cells, so that a later change can
+be made in the metal layers alone. The islands are placed after global
+placement and before the clock tree, fixed, and the legal placement moves the
+logic off them (flow/spares.tcl).
+
+Mix
+---
+
+Every island holds the same 17 cells, at the smallest size that repair may
+use:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - master
+     - count
+     - use
+   * - ``SDFHx1_ASAP7_75t_L``, the design's own scan flop
+     - 3
+     - a register bit, clocked from the stage's gated clock net and spliced
+       into its chain
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - polarity, and the scan inverter that a spliced flop needs, since every
+       scan flop inverts
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - fanout, long wires, and hold where no delay cell is left
+   * - ``HB1xp67_ASAP7_75t_L``
+     - 1
+     - hold padding
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any function, with the inverters
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 1 each
+     - selects and and-or terms; the kit has no two-input multiplexer, and an
+       ``AO22`` with an inverter on the select serves as one
+   * - ``XNOR2x1``
+     - 1
+     - compares and parity
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties every input of the island's other cells low
+
+The flops are the design's LVT scan flop, and the logic cells are LVT too, so
+a spare is as fast as the frozen cells around it. A spare flop has D, SI, SE
+and CLK tied low, so it is on no chain and no clock net. Its outputs are open.
+The cells are 8.80 um wide in all, 2.38 um2 an island. Two stacked rows take
+them in 4.43 um, three in 2.97 um and four in 2.27 um.
+
+Pitch
+-----
+
+A change needs its spares near the logic that it extends. We bound the
+distance from any standard-cell site to an island at 20 um (Manhattan), about
+the span of a local net. On a square grid of pitch p the farthest site of
+an open area lies p/2 from the nearest grid point in each direction, so p
+less the island's own size, and a 16.2 um pitch (60 rows) keeps open areas
+near 14 um, with room for islands pushed off their points by taps.
+
+The grid is centred on the core, 13 columns by 10 lines. An island goes to
+each point whose square is at least half rows, at the two free rows nearest
+the point. That leaves the macro strip's channels, which are 4.3 to 9 um
+wide, and the rows at its edges. A sweep from the bottom-left then finds the
+first site more than 20 um from every island, and the unused grid point whose
+island would reach it and lies farthest ahead takes one, in three or four
+rows where two do not fit. It repeats until every site is in reach, and the
+script stops if a site cannot be reached or a master is missing.
+
+Area
+----
+
+The frozen layout has 93 islands: 65 on open rows and 28 in the strip, 87 in
+two rows and 6 in three. That is 1,581 spare cells and 221.0 um2, with the
+farthest site 18.9 um from an island (run R12). Against the design's own
+cells it is 2.37% of the cell area (9,336 um2) and 2.93% of the count (53,936
+placed cells), which misses the budget of 2% of placed cells:
+
+* one island on every grid point that has two free rows within half a pitch
+  gave 113 islands, 268.5 um2 (2.88%)
+* open rows first and the strip only where the reach needs it gives 93, the
+  layout that we use
+* a pitch of 18.9 um gives 78 islands and 185.4 um2, 1.99% of the area but
+  2.47% of the count, at a pitch well beyond the 16 um that the layout asks
+  for, with the open areas' farthest sites near 17 um.
+
+The channels take 28 islands whatever the pitch, because an island reaches
+only about 40 um of a channel 85 um long. The miss stands in signoff/pending.
+Spares are counted apart in every figure: placed cells, hold cells, the
+threshold share and utilization. Routed utilization is 59.85% with the spares
+and 59.23% without them (R12).
 
 Late change
 ===========
@@ -1014,7 +1112,8 @@ the floorplan stops if less is left. The floorplan holds the area at half
 density with a partial placement blockage, during global placement only.
 Placement removes the blockage after global placement, because the legal
 placement checks count the fixed tap cells under it as faults, so the later
-steps may use the area. No spare cells are placed.
+steps may use the area. Spare islands stand in it as in the strip's other
+channels (section Spare cells).
 
 The ECO leaves the free area as it is, because nothing of the change needed
 it. The punt decision is the frozen recheck register, already in place beside
@@ -1023,6 +1122,137 @@ stages that are placed above the repair block and in the east. The area spans
 x 74.2 to 88.7 um up to the strip top at 87.4 um. The nearest new cell, the
 inverter between the recheck register and ``packet_punt``, sits at about
 (98, 99) um in release 1.1 (87, 99 in E1), just above and east of it.
+
+Second late change
+==================
+
+The second change marks the packets of decision rules 4 and 5 for punt with
+reason 2, no repair path. It is made in metal alone, from the spare cells, on
+the routed ECO database, and it is a second set of patches applied after the
+punt's. The marked packets stay UNSUPPORTED otherwise. What the ports show is
+given once, in *Molokai-SRH ports and registers*, section Punt in the metal
+database.
+
+Pipeline
+--------
+
+Rule 4 is known at stage 6, where the list length comes from SID 1, and rule
+5 at stage 8, where the adjacency entry is captured. Neither survives its
+stage in the frozen pipeline: at stage 9 a rule-4 packet has the record of a
+rule-1 or rule-3 packet (UNSUPPORTED, no relookup, next hop ``P[8:0]``, list
+length 0). The list's zero test is 128 bits wide and exists only inside the
+relookup term, and a copy of it would take 127 two-input spare gates. The change
+carries the frozen stage-3 bit ``s6_repair`` instead, which is ``P.valid`` and
+a primary read down and a supported class, through stages 7 and 8. At stage 8
+a packet with that bit and no repair (``s8_repair & ~repaired``) is exactly a
+rule-4 or rule-5 packet. The new bit then follows the punt bit to the head:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 44 18
+
+   * - unit
+     - loaded at the end of stage
+     - register
+     - bits added
+   * - ``lookup_pipeline``
+     - 6 and 7
+     - ``s7_repair`` and ``s8_repair``, the frozen ``s6_repair`` carried on
+     - 2
+   * - ``lookup_pipeline``
+     - 8
+     - ``s9_no_repair``, beside ``s9_egress_down``
+     - 1
+   * - ``rewrite_control``
+     - 9, on the packet's first beat
+     - ``packet_no_repair``, beside ``packet_punt``
+     - 1
+   * - ``byte_realigner``
+     - 10 and 11
+     - ``middle_no_repair`` and ``out_no_repair``
+     - 2
+   * - ``egress_buffer``
+     - 12
+     - one bit above the punt bit in each ring entry and the head entry
+     - ``SKID_DEPTH``
+
+That is 6 + ``SKID_DEPTH`` flops, 10 at the built depth. The head entry's two
+bits give ``m_axis_tuser[9]`` (either), [10] (reason 1) and [11] (reason 2),
+and [12] stays low.
+
+Mapping onto the spares
+-----------------------
+
+The twice-patched RTL is synthesized with the frozen script onto the spares'
+logic masters alone (inverter, buffer, NAND2, NOR2, AOI22, OAI22, AO22,
+XNOR2) and the plain twin of the spare flop, and once more as usual for
+sign-off and the equivalence check. The changed registers and ports are found
+against the punt database's own netlist by simulating both on the same random
+words, as for the punt change, and each is copied with its fan-in cone back
+to the registers, ports and macros. The change comes to 10 registers and 36
+gates (11 inverters, 8 buffers, 7 NAND2, 8 NOR2 and 2 OAI22), and the ten
+spliced flops take a spare inverter each on their scan paths (run R12).
+
+A first trial ended each cone instead at the first net of the punt database
+with the same random words, to reuse the layout's logic. It took the relookup
+term for the stage-6 repair bit, since the two differ only when all 128 bits
+of SID 1 are zero, which random words never give, and the gate-level runs of
+the testbench caught it. Random words can only find differences, so the cones
+are copied whole.
+
+The metal stage (flow/metal_eco.tcl) claims the spares in this order:
+
+* each new register takes the free spare flop nearest the leaf buffer of the
+  gated clock net that it shares with its stage, and joins that net, so it
+  sees about the clock of the registers beside it; the head bit that drives
+  ``m_axis_tuser[11]`` is the spare flop nearest the head's leaf buffer
+* each other cell takes the free spare of its master nearest the centre of
+  the placed pins that it joins
+* each spare flop takes the scan enable of the nearest scan flop on its clock
+  net and goes into that flop's chain just ahead of it, through the free
+  spare inverter nearest the two
+* an output port keeps its port buffer, whose input takes the new logic, so
+  ``m_axis_tuser[11]`` reads the reason-2 bit through the buffer that tied it
+  low and ``m_axis_tuser[9]`` the NAND of the two head bits; a cell that read
+  the port's own net (the buffers to ``m_axis_tuser[10]``) moves to the
+  buffer's old input first
+* only the nets whose pins changed are routed again; no cell is added,
+  removed, moved or resized, and the fill stays.
+
+A second stage (flow/metal_hold.tcl) times the routed extraction at the fast
+corner alone, in both modes, and pads each end of the patch under the routed
+hold margin with the nearest free spare delay cell, or a spare buffer when
+none is left. The ends are the pins of used spares, the pins on nets that
+the patch routed again and the registers on the clock nets that gained a
+flop. It adds no cell either.
+
+Where the spares are
+--------------------
+
+The used spares lie on the stages that they extend, on 19 of the 93 islands
+(run R12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cells
+     - near (um)
+     - islands
+   * - ``s7_repair``, ``s8_repair``, ``s9_no_repair`` and their gates
+     - (72 to 107, 77 to 110)
+     - 04_04, 04_05, 05_05, 05_06, 06_04, 06_05, beside the lookup's stage
+       registers
+   * - ``packet_no_repair``, ``middle_no_repair``, ``out_no_repair``
+     - (105 to 125, 93 to 110)
+     - 06_05, 06_06, 07_05, 07_06
+   * - the three ring entry bits, the head bit and the entry select
+     - (137 to 158, 110 to 126)
+     - 08_06, 08_07, 09_06, 09_07, the last one used up
+   * - the copy of the skid's write and read slot terms, the punt flag's NAND
+     - (170 to 206, 110 to 158)
+     - 10_06, 10_07, 11_07, 11_08, 11_09, 12_09, beside the skid's occupancy
+       registers and the east pins
 
 Figures and their runs
 ======================
@@ -1049,16 +1279,19 @@ The figures above that runs have since measured:
      - 7,451.6 um2, depth 4, die 214.326 x 171.450 um
      - R1 and R2
    * - SRAM data-cycle margin, input hold buffers
-     - hold +7.0 ps at FF, 324 hold cells at SRAM inputs of 2,474 in all
+     - hold +7.6 ps at FF, 354 hold cells at SRAM inputs of 2,673 in all
        (SRAM figures stay estimates)
-     - R10
-   * - size
-     - 45,951 cells synthesized, 49,510 placed before the tree, 52,635 after
-       the tree and its hold repair, 53,651 after the repair at global route
-       and 53,719 routed; of the 2,474 hold cells 1,337 pad registers fed
-       from input ports, 787 other register inputs, 324 SRAM inputs and 26
-       scan inputs
-     - R10
+     - R12
+   * - size, with the spares counted apart
+     - 45,951 cells synthesized, 49,510 placed before the tree, 53,361 after
+       the tree and its hold repair, 53,833 after the repair at global route
+       and 53,936 routed; of the 2,673 hold cells 1,382 pad register inputs,
+       912 port registers, 354 SRAM inputs and 25 scan inputs
+     - R12
+   * - spare islands at a 16.2 um pitch, no site over 20 um from one
+     - 93 islands, 1,581 cells, 221.0 um2 (2.37% of the cell area, 2.93% of
+       the count), farthest site 18.9 um
+     - R12
    * - hold margins, 7 ps at registers and 13 ps at SRAM inputs over the 8 ps
        uncertainty
      - worst loss from the global-route estimate to the routed extraction of
@@ -1066,9 +1299,14 @@ The figures above that runs have since measured:
      - R10, on release 1.0's database
    * - late change, 3 + ``SKID_DEPTH`` flops beside their groups
      - 7 registers and 24 cone cells synthesized; 41 cells added, 2
-       removed, none moved, 80 nets routed again; setup +101.9 ps at SS,
-       hold +7.1 ps at FF
-     - R10 (first made as E1 on release 1.0's database)
+       removed, none moved, 79 nets routed again; setup +88.1 ps at SS,
+       hold +7.6 ps at FF
+     - R12 (first made as E1 on release 1.0's database)
+   * - second late change, 6 + ``SKID_DEPTH`` flops from spares
+     - 10 registers and 36 gates on 56 spares, 2 spare hold pads, no cell
+       added, 122 nets routed again; setup +85.9 ps at SS, hold +7.6 ps at
+       FF
+     - R12, E2
    * - logic power and IR drop
-     - 97.9 mW, 0.92% at SS
-     - R10
+     - 97.9 mW, 0.66% at SS
+     - R12

@@ -146,9 +146,20 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 0
      - 9,327.6 and 9,332.5
+   * - R12
+     - 3b4c69e
+     - release 1.2 flow: spare islands, the punt change again, the reason-2 change in metal (E2); sign-off
+       PASS on the three with ``--record``
+     - 53,936, 53,975 and 53,975 (spares apart)
+     - +89.8, +88.1 and +85.9
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 9,557.0, 9,562.0 and 9,562.0 (spares included)
 
-``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R10's
-layouts of both configurations.
+``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R12's
+layouts of the three configurations.
 
 Records
 -------
@@ -167,3 +178,5 @@ Records
    release_1_0
    r10_hold_recovery
    release_1_1
+   r12_spares_metal_eco
+   eco_metal
