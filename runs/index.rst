@@ -158,6 +158,17 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 9,557.0, 9,562.0 and 9,562.0 (spares included)
 
+   * - R13
+     - bd2b6d0
+     - release 1.2: clean ``make signoff`` of the three with ``--release``, PASS
+     - 53,936, 53,975 and 53,975 (spares apart)
+     - +89.8, +88.1 and +85.9
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 9,557.0, 9,562.0 and 9,562.0 (spares included)
+
 ``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R12's
 layouts of the three configurations.
 
@@ -180,3 +191,4 @@ Records
    release_1_1
    r12_spares_metal_eco
    eco_metal
+   release_1_2

@@ -29,8 +29,10 @@ and [doc/integration.rst](doc/integration.rst) lists the hand-off views of the t
 ## Targets and results
 
 Figures are sign-off's, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and extracted parasitics unless
-noted. They come from run R12 at commit 3b4c69e ([runs/r12_spares_metal_eco.rst](runs/r12_spares_metal_eco.rst),
-and [runs/eco_metal.rst](runs/eco_metal.rst) for the metal change).
+noted. They come from run R12 at commit 3b4c69e
+([runs/r12_spares_metal_eco.rst](runs/r12_spares_metal_eco.rst), and
+[runs/eco_metal.rst](runs/eco_metal.rst) for the metal change), which the release run R13 of commit
+bd2b6d0 reproduced exactly.
 
 | target | limit | frozen | punt ECO | metal ECO |
 |---|---|---|---|---|
@@ -55,10 +57,10 @@ them is an estimate.
 
 ## Status
 
-Release 1.2 is the flow of commit 3b4c69e with these documents, signed off in run R12: SIGNOFF PASS on
-the three configurations with `signoff run --record` and every own check passed on the three layouts. Its
-clean-checkout run of `make signoff` is recorded in
-[runs/release_1_2.rst](runs/release_1_2.rst) once it has run. Release 1.1 is commit f42677d (run R11,
+Release 1.2 is commit bd2b6d0. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it gave
+SIGNOFF PASS with the release bars on the three configurations, nothing held open, and every own check
+passed on the three layouts (26 steps passed, 0 failed), with every figure equal to R12's (run R13,
+[runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.1 is commit f42677d (run R11,
 [runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 is commit 92371f6 (run R9,
 [runs/release_1_0.rst](runs/release_1_0.rst)); `make signoff` from a clean checkout of either rebuilds it.
 
@@ -98,5 +100,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is th
 | `make hold_margin` | the hold slack lost from the repair's estimates to sign-off's extraction, by endpoint class, and the margins that follow |
 | `make hold_cells`, `make sram_paths`, `make scan_enable_report` | reports on the routed layout: hold cells by endpoint class, the worst paths at the SRAMs, the scan enable's arrivals |
 
-`.ci/run` installs what it needs and calls `make ci`, which runs both late changes' function checks; its
-time on a clean clone of this release is recorded in runs/release_1_2.rst.
+`.ci/run` installs what it needs and calls `make ci`, which took 13.7 minutes on a clean clone of release
+1.2 here, both late changes' function checks included, beside the release run.
