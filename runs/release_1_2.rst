@@ -7,9 +7,9 @@ alone from the spares on the punt change's routed database (runs R12 and E2). Th
 model, constraints, outline, pins and macro placements are those of release 1.1, and the punt change's
 patches are unchanged.
 
-From a fresh clone of the commit beside the project's shared folder, ``make signoff
-SIGNOFF_ARGS=--release`` built the three databases to GDS with their views, ran the sign-off on the three
-configurations with the release bars, and ran the own checks on the three layouts. The release flag was
+From a fresh clone of the commit, ``make signoff SIGNOFF_ARGS=--release`` built the three databases to
+GDS with their views, ran the sign-off on the three configurations with the release bars, and ran the own
+checks on the three layouts. The release flag was
 given to the sign-off runs of ``make signoff`` itself, so that each configuration's whole run is also its
 release run.
 
@@ -41,7 +41,7 @@ Verdicts
    * - own checks, metal layout
      - scan shift (2,194 cycles), floorplan and scan with 58 used and 1,523 free spares, four-state reset
        on the twice-patched netlist, SLVT share, outline, clock tree: all pass
-   * - CI dry run, ``.ci/run`` with an empty ``HOME`` on a clean clone away from the shared folder
+   * - CI dry run, ``.ci/run`` with an empty ``HOME`` on another clean clone
      - 9 steps passed, 0 failed, in 13.7 minutes beside the release run
 
 Lines from the logs::
@@ -54,8 +54,7 @@ Lines from the logs::
   26 passed, 0 failed
   ci: failed: none
 
-The clone stood beside the project's shared folder, so the lock check compared the locked files and
-passed. The record check of each configuration passed against ``runs/signoff.csv`` as R12 wrote it, and
+The clone stood where the lock check could reach the locked files, so it compared them and passed. The record check of each configuration passed against ``runs/signoff.csv`` as R12 wrote it, and
 every figure equals R12's; the layouts, reports and DEFs of the three databases are byte for byte those of
 R12, since every tool of the flow is deterministic.
 
