@@ -94,3 +94,10 @@ max = 16
 figure = "die_area_um2"
 min = 36740
 max = 36750
+
+# POWER
+# With each macro's clock gated by its chip enable: about 58 mW on the workload at SS, plus the gates, the
+# enables and 5%.
+[[goal]]
+figure = "power_mw"
+max = 62
