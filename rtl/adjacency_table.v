@@ -43,12 +43,13 @@ module adjacency_table (
     wire [63:0] macro_rdata;
 
     sram_256x64 u_adjacency (
-        .clk   (clk),
-        .ce    (dp_read | ring_issue),
-        .we    (ring_issue & ring_write),
-        .addr  (dp_read ? dp_addr : ring_addr),
-        .wdata (ring_wdata),
-        .rdata (macro_rdata)
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce          (dp_read | ring_issue),
+        .we          (ring_issue & ring_write),
+        .addr        (dp_read ? dp_addr : ring_addr),
+        .wdata       (ring_wdata),
+        .rdata       (macro_rdata)
     );
 
     assign dp_rdata = macro_rdata;

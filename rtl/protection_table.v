@@ -48,12 +48,13 @@ module protection_table (
     assign bank_enable = {8{dp_read | ring_issue}} & (8'd1 << access_addr[10:8]);
 
     sram_256x32 u_prot_bank [7:0] (
-        .clk   (clk),
-        .ce    (bank_enable),
-        .we    (ring_issue & ring_write),
-        .addr  (access_addr[7:0]),
-        .wdata (ring_wdata),
-        .rdata (bank_rdata)
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce          (bank_enable),
+        .we          (ring_issue & ring_write),
+        .addr        (access_addr[7:0]),
+        .wdata       (ring_wdata),
+        .rdata       (bank_rdata)
     );
 
     // BANK SELECT

@@ -68,24 +68,26 @@ module repair_table (
     wire [383:0] epoch0_rdata;
 
     sram_256x128 u_repair_epoch0 [2:0] (
-        .clk   (clk),
-        .ce    (epoch0_enable),
-        .we    (ring_write_issue & epoch),
-        .addr  (epoch ? ring_list : dp_list),
-        .wdata (ring_wdata),
-        .rdata (epoch0_rdata)
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce          (epoch0_enable),
+        .we          (ring_write_issue & epoch),
+        .addr        (epoch ? ring_list : dp_list),
+        .wdata       (ring_wdata),
+        .rdata       (epoch0_rdata)
     );
 
     // EPOCH 1 MACROS
     wire [383:0] epoch1_rdata;
 
     sram_256x128 u_repair_epoch1 [2:0] (
-        .clk   (clk),
-        .ce    (epoch1_enable),
-        .we    (ring_write_issue & ~epoch),
-        .addr  (epoch ? dp_list : ring_list),
-        .wdata (ring_wdata),
-        .rdata (epoch1_rdata)
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce          (epoch1_enable),
+        .we          (ring_write_issue & ~epoch),
+        .addr        (epoch ? dp_list : ring_list),
+        .wdata       (ring_wdata),
+        .rdata       (epoch1_rdata)
     );
 
     // EPOCH SELECT
