@@ -60,5 +60,6 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 SIM_TOOL := poppy
 SIM_VERSION := $(shell $(SIM_TOOL) --version 2>/dev/null | head -1)
 
-# $(call simulate,TOP,FILES,LOG): compile and run at once, four-state; exits 1 on an error or a failed assertion.
-simulate = $(SIM_TOOL) sim --top $(1) $(2) > $(3) 2>&1
+# $(call simulate,TOP,FILES,LOG): compile and run at once, four-state, on four threads; exits 1 on an error or a
+# failed assertion.
+simulate = $(SIM_TOOL) sim --threads 4 --top $(1) $(2) > $(3) 2>&1
