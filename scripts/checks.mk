@@ -22,7 +22,7 @@ MACRO_MODELS := $(foreach macro,$(MACROS),tb/macros/$(macro).v)
 
 .PHONY: checks check_scan_shift check_four_state check_vt_share check_utilization check_clock_tree hold_cells
 checks: check_scan_shift check_scan_layout check_spares_fault check_four_state check_vt_share check_utilization \
-    check_clock_tree
+    check_clock_tree check_sram_gates check_sram_gates_fault
 
 # SCAN SHIFT
 SCAN_CHECK_DIR = $(CHECKS_DIR)/scan_shift
@@ -74,6 +74,51 @@ check_four_state:
 	    $(FOUR_STATE_DIR)/simulation.v $(CELL_MODELS) $(MACRO_MODELS)); \
 	    status=$$?; grep -E '^(four-state|PASS|FAIL)|Error|ERROR' $(FOUR_STATE_DIR)/simulation.log; exit $$status
 	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/simulation.log
+
+# SRAM CLOCK GATES
+# Checks bound into every SRAM wrapper, table and capture register, on the RTL with the testbench's workload and
+# stall runs and an idle run with a scan shift in the middle. The stall run writes and reads its repair lists in
+# epoch 1 alone and reads no list over the ring, so epoch 0 and the repair table's ring capture stay idle in it.
+SRAM_GATE_DIR = $(CHECKS_DIR)/sram_gates
+SRAM_GATE_BENCH := model/molokai_model_pkg.sv tb/molokai_tb_pkg.sv tb/molokai_tb.sv
+SRAM_GATE_MODELS := $(MACRO_MODELS) tb/macros/icg_cell.v
+SRAM_GATE_STALL_IDLE := u_repair.u_repair_epoch0,u_repair.ring_rdata_hold
+
+# $(call sram_gate_run,LOG,TOP,FILES)
+sram_gate_run = $(call simulate,$(2),scripts/sram_gate_checks.sv $(3),$(1)); status=$$?; \
+    grep -E '^(BENCH|SHIFT|SRAM)|(gated macro clock|macro accesses|capture)[^:]*: ' $(1) | head -40; exit $$status
+
+.PHONY: check_sram_gates check_sram_gates_fault
+check_sram_gates:
+	@mkdir -p $(SRAM_GATE_DIR)
+	$(call sram_gate_run,$(SRAM_GATE_DIR)/workload.log,molokai_tb,$(SRAM_GATE_BENCH) $(RTL_FILES) \
+	    $(SRAM_GATE_MODELS) +test=workload)
+	grep -q '^BENCH PASS' $(SRAM_GATE_DIR)/workload.log && grep -q '^SRAM GATES PASS' $(SRAM_GATE_DIR)/workload.log
+	$(call sram_gate_run,$(SRAM_GATE_DIR)/stalls.log,molokai_tb,$(SRAM_GATE_BENCH) $(RTL_FILES) \
+	    $(SRAM_GATE_MODELS) +test=stalls +sram_gate_idle=$(SRAM_GATE_STALL_IDLE))
+	grep -q '^BENCH PASS' $(SRAM_GATE_DIR)/stalls.log && grep -q '^SRAM GATES PASS' $(SRAM_GATE_DIR)/stalls.log
+	$(call sram_gate_run,$(SRAM_GATE_DIR)/shift.log,sram_gate_shift_tb,scripts/sram_gate_shift_tb.sv $(RTL_FILES) \
+	    $(SRAM_GATE_MODELS) +test=shift +sram_gate_shift)
+	grep -q '^SRAM GATES PASS' $(SRAM_GATE_DIR)/shift.log
+
+# SRAM CLOCK GATE FAULT
+# The protection banks' gate enable is tied high in a copy of the RTL. The gate checks must fail on the copy,
+# naming those wrappers and no other.
+SRAM_GATE_FAULT_DIR = $(CHECKS_DIR)/sram_gate_fault
+SRAM_GATE_FAULT_WRAPPERS := u_protection.u_prot_bank
+
+check_sram_gates_fault:
+	rm -rf $(SRAM_GATE_FAULT_DIR) && mkdir -p $(SRAM_GATE_FAULT_DIR)
+	cp -r rtl $(SRAM_GATE_FAULT_DIR)/rtl
+	patch -s -p1 -d $(SRAM_GATE_FAULT_DIR) < scripts/sram_gate_fault.patch
+	! ($(call sram_gate_run,$(SRAM_GATE_FAULT_DIR)/workload.log,molokai_tb,$(SRAM_GATE_BENCH) \
+	    $(addprefix $(SRAM_GATE_FAULT_DIR)/,$(RTL_FILES)) $(SRAM_GATE_MODELS) +test=workload))
+	grep -q '^SRAM GATES FAIL' $(SRAM_GATE_FAULT_DIR)/workload.log
+	grep -o 'gated macro clock of [^:]*' $(SRAM_GATE_FAULT_DIR)/workload.log | sed 's/.* of //' | sort -u \
+	    > $(SRAM_GATE_FAULT_DIR)/wrappers.txt
+	@sed 's/^/failing wrapper /' $(SRAM_GATE_FAULT_DIR)/wrappers.txt
+	test -s $(SRAM_GATE_FAULT_DIR)/wrappers.txt
+	! grep -v -F '.$(SRAM_GATE_FAULT_WRAPPERS)[' $(SRAM_GATE_FAULT_DIR)/wrappers.txt
 
 # THRESHOLD SHARE
 check_vt_share:

@@ -36,6 +36,11 @@ step metal_function metal_function
 # MODEL SELF-CHECK
 step model make --no-print-directory model_check
 
+# SRAM CLOCK GATES
+# The project's own checks of the macros' clock gates and capture registers, on the RTL, and their fault.
+step sram_gates make --no-print-directory check_sram_gates CHECKS_DIR=build/ci/checks
+step sram_gates_fault make --no-print-directory check_sram_gates_fault CHECKS_DIR=build/ci/checks
+
 # FLOW THROUGH PLACEMENT
 step placement make --no-print-directory place_report
 step floorplan make --no-print-directory check_floorplan

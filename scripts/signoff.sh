@@ -44,6 +44,8 @@ step four_state make --no-print-directory check_four_state
 step vt_share make --no-print-directory check_vt_share $frozen
 step utilization make --no-print-directory check_utilization $frozen
 step clock_tree make --no-print-directory check_clock_tree $frozen
+step sram_gates make --no-print-directory check_sram_gates
+step sram_gates_fault make --no-print-directory check_sram_gates_fault
 
 step eco_scan_shift make --no-print-directory check_scan_shift $eco
 step eco_scan_layout make --no-print-directory check_scan_layout $eco $eco_scan
