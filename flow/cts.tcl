@@ -24,15 +24,16 @@ set_wire_rc -clock -layer $clock_wire_layer
 buffer_ports -buffer_cell $port_buffer
 detailed_placement
 
-# SRAM CLOCK PINS
-# The macros come off their clock nets while the tree is built, so that it balances the registers
-# alone. Each macro is hung on the register tree afterwards.
+# SRAM CLOCK GATES
+# Each macro's clock gate comes off its clock net while the tree is built, so that the tree balances the
+# registers alone. The gate is hung on the register tree afterwards.
 set block [ord::get_db_block]
-set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm $macro_clock_pin]
-    lappend macro_clocks [list $inst [$pin getNet]]
+    set gate [[odb::dbNet_getFirstOutput [[$inst findITerm $macro_clock_pin] getNet]] getInst]
+    set pin [$gate findITerm CLK]
+    lappend macro_gates [list $gate $inst [$pin getNet]]
     $pin disconnect
   }
 }
@@ -44,12 +45,13 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew
 report_cts -out_file $report_dir/cts.rpt
 
-# HANG THE SRAMS
-# Each macro gets a buffer of its own on the ungated tree near its nearest register, taken from the input net
-# of that register's branch driver, one level above the branch that feeds the register's leaf buffer. The
-# macro's own buffer and long wire then add about one tree level, and it sees about the register's latency
-# instead of one level more, which its reads can spare and its hold repair cannot. The buffer stands beside
-# the tap's driver and drives the macro's wire itself, which keeps that wire off the tree.
+# HANG THE SRAM GATES
+# Each gate stands among the registers nearest its macro and drives the macro's wire, as the macro's own
+# clock buffer did before the gates. It is hung on the free tree at the tap, among the nets from the inputs of
+# the leaf buffers nearest it up to three levels above, and with the size, among the middle ones, whose macro
+# arrival at the slow corner comes nearest the macro's budget. Placement estimates read a macro's clock later
+# than the routed extraction, so the budget is raised by that much here. The global route stage sizes each gate
+# again on the routes, over the whole range.
 proc clock_driver {net} {
   set driver [odb::dbNet_getFirstOutput $net]
   if {$driver eq "NULL"} {
@@ -74,12 +76,28 @@ proc on_free_tree {leaf root_net buffers} {
   return 0
 }
 
+# The net that feeds a tree buffer's input, or nothing above the root.
+proc tap_above {net buffers} {
+  set driver [clock_driver $net]
+  if {$driver eq "" || [[$driver getMaster] getName] ni $buffers} {
+    return ""
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+proc macro_arrival {macro} {
+  estimate_parasitics -placement
+  return [get_property [sta::db_to_sta_pin [$macro findITerm $::macro_clock_pin]] arrival_max_rise]
+}
+
 set tree_buffers [concat $clock_buffers $clock_root_buffer]
 set dbu [$block getDefUnits]
-foreach entry $macro_clocks {
-  lassign $entry macro root_net
-  set pin [$macro findITerm $macro_clock_pin]
-  lassign [$pin getAvgXY] found pin_x pin_y
+set hangs {}
+foreach entry $macro_gates {
+  lassign $entry gate macro root_net
+  set box [$gate getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set source [[lindex [$root_net getBTerms] 0] getName]
   set clock ""
   foreach candidate [all_clocks] {
@@ -88,47 +106,77 @@ foreach entry $macro_clocks {
     }
   }
 
-  set nearest ""
+  set leaves {}
   foreach clock_pin [get_pins [all_registers -clock $clock -edge_triggered -clock_pins]] {
     set sink [sta::sta_to_db_pin $clock_pin]
     if {[[[$sink getInst] getMaster] isBlock]} {
       continue
     }
     set leaf [clock_driver [$sink getNet]]
-    if {$leaf eq "" || [[$leaf getMaster] getName] ni $clock_buffers} {
+    if {$leaf eq "" || [[$leaf getMaster] getName] ni $clock_buffers || [dict exists $leaves $leaf]} {
       continue
     }
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set gap [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
-    if {($nearest eq "" || $gap < $nearest_gap) && [on_free_tree $leaf $root_net $tree_buffers]} {
-      set nearest $leaf
-      set nearest_gap $gap
+    if {[on_free_tree $leaf $root_net $tree_buffers]} {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      dict set leaves $leaf [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
     }
   }
-  if {$nearest eq ""} {
+  if {[dict size $leaves] == 0} {
     error "cts: no leaf buffer of the free tree found for [$macro getName]"
   }
 
-  set branch_net [[$nearest findITerm A] getNet]
-  set branch_driver [clock_driver $branch_net]
-  if {$branch_driver ne "" && [[$branch_driver getMaster] getName] in $tree_buffers} {
-    set branch_net [[$branch_driver findITerm A] getNet]
+  # The branches of the nearest leaf buffers reach the gate at different times, which gives finer steps than
+  # the levels of one branch.
+  set taps {}
+  set nearest_leaves [lrange [lsort -integer -stride 2 -index 1 $leaves] 0 [expr {2 * $macro_gate_leaves - 1}]]
+  foreach {leaf gap} $nearest_leaves {
+    set tap [[$leaf findITerm A] getNet]
+    for {set level 0} {$level < 4 && $tap ne ""} {incr level} {
+      if {$tap ni $taps} {
+        lappend taps $tap
+      }
+      set tap [tap_above $tap $tree_buffers]
+    }
   }
-  set name [string map {\\ {} . _ [ _ ] {}} [$macro getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$name]
-  set net [odb::dbNet_create $block clknet_macro_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch_net
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set branch_driver [clock_driver $branch_net]
-  if {$branch_driver eq ""} {
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  } else {
-    $buffer setLocation {*}[$branch_driver getLocation]
+  set budget [dict get $macro_clock_budget [string map {\\ {}} [$macro getName]]]
+  lappend hangs [list $gate $macro $taps [expr {$budget + $macro_clock_placed_offset}]]
+}
+
+# GATE TAPS AND SIZES
+# Gates that share a tap load it together, so every gate is hung first and each is then chosen again with the
+# others in place, twice over.
+foreach hang $hangs {
+  lassign $hang gate macro taps target
+  [$gate findITerm CLK] connect [lindex $taps [expr {min(1, [llength $taps] - 1)}]]
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach hang $hangs {
+    lassign $hang gate macro taps target
+    set clock_pin [$gate findITerm CLK]
+    set best ""
+    foreach tap $taps {
+      $clock_pin disconnect
+      $clock_pin connect $tap
+      foreach size $macro_gate_placed_sizes {
+        $gate swapMaster [[ord::get_db] findMaster $size]
+        set miss [expr {abs([macro_arrival $macro] - $target)}]
+        if {$best eq "" || $miss < $best_miss} {
+          set best [list $tap $size]
+          set best_miss $miss
+        }
+      }
+    }
+    lassign $best tap size
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    $gate swapMaster [[ord::get_db] findMaster $size]
   }
-  $buffer setPlacementStatus PLACED
-  puts "CTS [$macro getName] on [$branch_net getName], above [$nearest getName], [format %.1f [expr {double($nearest_gap) / $dbu}]] um from its pin"
+}
+foreach hang $hangs {
+  lassign $hang gate macro taps target
+  set tap [[$gate findITerm CLK] getNet]
+  puts [format "CTS %s %s on %s, macro at %.1f ps against %.1f ps" [$gate getName] \
+    [[$gate getMaster] getName] [$tap getName] [macro_arrival $macro] $target]
 }
 
 source $flow_dir/scan_restitch.tcl

@@ -59,7 +59,7 @@ $(SCAN_STAMP): $(TAPS_STAMP) FORCE
 	    $(LAYOUT_DIR)/4_scan.odb $(LAYOUT_DIR)/4_scan.def,$(call layout,scan))
 
 $(PLACE_STAMP): $(SCAN_STAMP) FORCE
-	$(call stage,$(LAYOUT_DIR)/4_scan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_procs.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
+	$(call stage,$(LAYOUT_DIR)/4_scan.odb flow/place.tcl flow/macro_gates.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_procs.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
 	    $(PNR_VERSION),$(LAYOUT_DIR)/5_place.odb $(PLACED_DEF),$(call layout,place))
 
 $(REPORT_STAMP): $(PLACE_STAMP) FORCE

@@ -27,6 +27,38 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# SRAM CLOCK ARRIVALS
+# Each gate is sized again on the routes, among all the sizes that fit its site, so that its macro's clock
+# arrives at the slow corner nearest its budget, ahead of the repairs that depend on it. The routes still read
+# the clock later than the extraction, so the budget is raised by that much.
+# Gates that share a tap load it together, so each is sized with the others in place, twice over.
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set name [string map {\\ {}} [$macro getName]]
+    if {![dict exists $macro_clock_budget $name]} {
+      error "global route: no clock budget for $name"
+    }
+    set budget [expr {[dict get $macro_clock_budget $name] + $macro_clock_routed_offset}]
+    set pin [sta::db_to_sta_pin [$macro findITerm $macro_clock_pin]]
+    set gate [sta::db_to_sta_inst [[odb::dbNet_getFirstOutput [[$macro findITerm $macro_clock_pin] getNet]] getInst]]
+    set best ""
+    foreach size $macro_gate_sizes {
+      replace_cell $gate $size
+      set miss [expr {abs([get_property $pin arrival_max_rise] - $budget)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $size
+        set best_miss $miss
+      }
+    }
+    replace_cell $gate $best
+    if {$pass == 1} {
+      puts [format "GLOBAL ROUTE %s %s, clock at %.1f ps against %.1f ps" $name $best \
+        [get_property $pin arrival_max_rise] $budget]
+    }
+  }
+}
+
 # TIMING REPAIR
 # The routes price each wire on its own layers, so what placement estimates missed is repaired here.
 repair_timing -setup -setup_margin $setup_margin

@@ -29,6 +29,7 @@ global_connect
 estimate_parasitics -placement
 repair_design -case_ports
 
+source $flow_dir/macro_gates.tcl
 source $flow_dir/spares.tcl
 global_connect
 

@@ -165,7 +165,39 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer  M5
 set clock_max_skew    40   ;# ps, the tree's own and a reserve for routing
 set macro_clock_pin   clk
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_gate  ICG*   ;# each macro's own clock gate, from its wrapper
+# Sizes that a macro's gate may take, the widest last. It is placed at the widest, so every one fits its site.
+set macro_gate_sizes  {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+# The tree stage picks among the middle sizes, so that the global route stage can size a gate either way.
+set macro_gate_placed_sizes {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L}
+set macro_gate_registers 8   ;# registers nearest a macro's clock pin whose centre the gate is placed at
+set macro_gate_leaves 4      ;# leaf buffers nearest a gate whose branches it may be hung on
+# How much later the placement and global route estimates read a macro's clock than the routed extraction, in
+# ps: the mean over the 15 macros in the trial runs of the gated base (run R14), 9 to 27 ps and 10 to 19 ps.
+set macro_clock_placed_offset 18
+set macro_clock_routed_offset 16
+# Clock arrival of each macro at the slow corner on the routes, in ps: release 1.2's routed arrivals (run R13),
+# which the gated macros keep, so that the SRAM hold repair and read paths stay as released.
+set macro_clock_budget {
+  u_adjacency.u_adjacency.u_macro 214.7
+  u_protection.u_prot_bank[0].u_macro 247.3
+  u_protection.u_prot_bank[1].u_macro 247.4
+  u_protection.u_prot_bank[2].u_macro 239.8
+  u_protection.u_prot_bank[3].u_macro 239.7
+  u_protection.u_prot_bank[4].u_macro 242.4
+  u_protection.u_prot_bank[5].u_macro 241.7
+  u_protection.u_prot_bank[6].u_macro 236.9
+  u_protection.u_prot_bank[7].u_macro 234.1
+  u_repair.u_repair_epoch0[0].u_macro 231.4
+  u_repair.u_repair_epoch0[1].u_macro 243.5
+  u_repair.u_repair_epoch0[2].u_macro 240.8
+  u_repair.u_repair_epoch1[0].u_macro 233.4
+  u_repair.u_repair_epoch1[1].u_macro 245.9
+  u_repair.u_repair_epoch1[2].u_macro 239.8
+}
+set macro_gate_registers 8   ;# registers nearest a macro's clock pin whose centre the gate is placed at
+set macro_gate_leaves 4      ;# leaf buffers nearest a gate whose branches it may be hung on
 
 # TIMING REPAIR
 set setup_margin 5    ;# ps
