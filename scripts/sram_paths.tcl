@@ -35,6 +35,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+# Chip enables, and the enables of the macros' own clock gates where the macros have them.
+set enables {}
+set gate_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend enables [sta::db_to_sta_pin [$inst findITerm ce_in]]
+  set driver [odb::dbNet_getFirstOutput [[$inst findITerm $macro_clock_pin] getNet]]
+  if {$driver ne "NULL" && [string match $macro_clock_gate [[[$driver getInst] getMaster] getName]]} {
+    lappend gate_enables [sta::db_to_sta_pin [[$driver getInst] findITerm ENA]]
+  }
+}
 if {[llength $macros] == 0 || [llength $inputs] == 0} {
   error "sram paths: no macro or macro input in $layout"
 }
@@ -53,7 +66,15 @@ set report [open $out_dir/$corner.txt w]
 foreach {name side options} [list \
     read max [list -from $macros] \
     setup_into max [list -to $inputs] \
-    hold_into min [list -to $inputs]] {
+    hold_into min [list -to $inputs] \
+    enable max [list -to $enables] \
+    gate_enable max [list -to $gate_enables]] {
+  if {$name eq "gate_enable" && [llength $gate_enables] == 0} {
+    set line "SRAM $corner $name: no clock gate drives a macro"
+    puts $line
+    puts $report $line
+    continue
+  }
   set path [worst -path_delay $side {*}$options]
   set slack [sta::time_sta_ui [$path slack]]
   set line [format "SRAM %s %s %s slack %.1f ps, %s to %s" $corner $name $side $slack \
