@@ -253,8 +253,14 @@ proc chain_end_reader {index} {
     if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
+    # A buffer whose input net also feeds logic is not the scan output's own: repair may have put the old
+    # chain's last flop and some of its loads behind it, and moving its input would move those loads too.
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} {
+      break
+    }
     set reader [[$driver getInst] findITerm A]
-    set net [$reader getNet]
+    set net $input
   }
   return $reader
 }
