@@ -48,7 +48,7 @@ report_cts -out_file $report_dir/cts.rpt
 # HANG THE SRAM GATES
 # Each gate stands among the registers nearest its macro and drives the macro's wire, as the macro's own
 # clock buffer did before the gates. It is hung on the free tree at the tap, among the nets from the inputs of
-# the leaf buffers nearest it up to three levels above, and with the size, among the middle ones, whose macro
+# the leaf buffers nearest it up to two levels above, and with the size, among the middle ones, whose macro
 # arrival at the slow corner comes nearest the macro's budget. Placement estimates read a macro's clock later
 # than the routed extraction, so the budget is raised by that much here. The global route stage sizes each gate
 # again on the routes, over the whole range.
@@ -131,7 +131,7 @@ foreach entry $macro_gates {
   set nearest_leaves [lrange [lsort -integer -stride 2 -index 1 $leaves] 0 [expr {2 * $macro_gate_leaves - 1}]]
   foreach {leaf gap} $nearest_leaves {
     set tap [[$leaf findITerm A] getNet]
-    for {set level 0} {$level < 4 && $tap ne ""} {incr level} {
+    for {set level 0} {$level < 3 && $tap ne "" && [clock_driver $tap] ne ""} {incr level} {
       if {$tap ni $taps} {
         lappend taps $tap
       }
@@ -143,6 +143,22 @@ foreach entry $macro_gates {
 }
 
 # GATE TAPS AND SIZES
+# A tap high in the tree feeds many registers, and a gate's wire on it slows them all. A tap is therefore taken
+# only while its driver stays within a few picoseconds of its arrival without the gates.
+proc driver_arrival {net} {
+  set driver [clock_driver $net]
+  estimate_parasitics -placement
+  return [get_property [sta::db_to_sta_pin [$driver findITerm Y]] arrival_max_rise]
+}
+set tap_arrival {}
+foreach hang $hangs {
+  foreach tap [lindex $hang 2] {
+    if {![dict exists $tap_arrival $tap]} {
+      dict set tap_arrival $tap [driver_arrival $tap]
+    }
+  }
+}
+
 # Gates that share a tap load it together, so every gate is hung first and each is then chosen again with the
 # others in place, twice over.
 foreach hang $hangs {
@@ -153,8 +169,26 @@ for {set pass 0} {$pass < 2} {incr pass} {
   foreach hang $hangs {
     lassign $hang gate macro taps target
     set clock_pin [$gate findITerm CLK]
-    set best ""
+    # Where every tap slows down too much, the one that slows down least is taken.
+    set allowed {}
+    set least ""
     foreach tap $taps {
+      $clock_pin disconnect
+      $clock_pin connect $tap
+      set slowdown [expr {[driver_arrival $tap] - [dict get $tap_arrival $tap]}]
+      if {$slowdown <= $macro_gate_tap_slowdown} {
+        lappend allowed $tap
+      }
+      if {$least eq "" || $slowdown < $least_slowdown} {
+        set least $tap
+        set least_slowdown $slowdown
+      }
+    }
+    if {[llength $allowed] == 0} {
+      set allowed [list $least]
+    }
+    set best ""
+    foreach tap $allowed {
       $clock_pin disconnect
       $clock_pin connect $tap
       foreach size $macro_gate_placed_sizes {

@@ -173,6 +173,7 @@ set macro_gate_sizes  {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICG
 set macro_gate_placed_sizes {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L}
 set macro_gate_registers 8   ;# registers nearest a macro's clock pin whose centre the gate is placed at
 set macro_gate_leaves 4      ;# leaf buffers nearest a gate whose branches it may be hung on
+set macro_gate_tap_slowdown 6   ;# ps that a gate may add at its tap's driver, at the slow corner
 # How much later the placement and global route estimates read a macro's clock than the routed extraction, in
 # ps: the mean over the 15 macros in the trial runs of the gated base (run R14), 9 to 27 ps and 10 to 19 ps.
 set macro_clock_placed_offset 18
@@ -196,8 +197,6 @@ set macro_clock_budget {
   u_repair.u_repair_epoch1[1].u_macro 245.9
   u_repair.u_repair_epoch1[2].u_macro 239.8
 }
-set macro_gate_registers 8   ;# registers nearest a macro's clock pin whose centre the gate is placed at
-set macro_gate_leaves 4      ;# leaf buffers nearest a gate whose branches it may be hung on
 
 # TIMING REPAIR
 set setup_margin 5    ;# ps
