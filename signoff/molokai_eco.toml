@@ -82,8 +82,8 @@ output_ns = [0.0, 0.40]
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_075749_", "_075750_"]
-reason = "_075749_ and _075750_ were the buffers that tied m_axis_tuser[9] and [10] to 0; the punt flag and the reason code's low bit drive those ports now"
+except = ["_075892_", "_075893_"]
+reason = "_075892_ and _075893_ were the buffers that tied m_axis_tuser[9] and [10] to 0; the punt flag and the reason code's low bit drive those ports now"
 
 # The patch synthesizes to 31 cells, 7 registers and 24 cells of their cones (scripts/eco_cones.py). The two
 # outputs that it drives get a port buffer each, each of the 7 registers gets an inverter on its scan path
