@@ -538,3 +538,68 @@ cones are now copied whole.
      - ``test=no_repair`` (packet cut by the reset, a marked packet taken
        in the first cycle after it, then a PRIMARY one whose primary was not
        resent)
+
+SRAM clock gating
+=================
+
+The plan's release 1.3 section (*Molokai-SRH specification*, section SRAM
+clock gating) was reviewed in the same way, from the requirements and the
+whole plan. The power derivation was recomputed and holds: 40.35 mW of macro
+clock-pin energy on the workload, of which the gates leave 0.26 mW at the
+enable duty that the workload shows (run R14). G1 and G2 are fixed in the
+flow and by a check of the project's own. G3 is covered by the same check and
+G4 by the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The gate's clock pin becomes the tree's sink at the latency that the
+       macro pin had in 1.2, so the macro pin lands one gate delay later.
+       That delay counts against skew and the 350 ps cap, raises the hold
+       need of every SRAM input at FF in channels sized for a few buffers an
+       input, and comes off every SRAM read path at SS. The first trial, a
+       gate of the RTL's size at the macro pin, showed it: the macro pins at
+       SS came 36 to 62 ps later than in 1.2.
+     - high
+     - The gate takes the place of the macro's own clock buffer: it stands
+       among the registers nearest the macro and drives the macro's wire, is
+       hung on the tap of the nearest leaf branches that brings the macro
+       pin nearest its 1.2 arrival, and is sized again on the global routes.
+     - The own clock tree check's arrivals at each macro pin against 1.2's,
+       the SRAM input hold cells and the worst SRAM read and enable paths
+       (run R14)
+   * - G2
+     - One protection bank's enable tied high runs that macro as in 1.2. The
+       locked testbench passes, and power rises by about 2.7 mW, which is
+       inside the 62 mW goal.
+     - medium
+     - A check of the project's own, beside the testbench and in CI, checks
+       that each gated clock pulses exactly in the cycles with ``ce`` high
+       in ``func`` and in every cycle in ``shift``, and that each macro's
+       pulses equal its reads and writes on the workload.
+     - ``check_sram_gates`` on the workload, stall and shift runs, and
+       ``check_sram_gates_fault``, which ties the protection banks' enable
+       high in a copy of the RTL and passes only when the check fails there
+   * - G3
+     - With the gate closed the macro model keeps its last word instead of
+       driving X, so a capture register that loads a cycle late is no longer
+       caught by the data.
+     - minor
+     - The same check binds into each capture register and fails when one
+       takes macro data in any cycle but the one after a read of that macro.
+     - ``check_sram_gates`` (a late capture of the adjacency table's ring
+       read was tried on a copy and caught by this check alone)
+   * - G4
+     - The change breaks the stated freeze of the RTL at 8f63ab9.
+     - minor
+     - The release 1.3 commit of the gated wrappers is the new frozen base.
+       The late changes' patches and both ``[frozen]`` tables apply from it,
+       and the README and the specification say so.
+     - The two late changes made again on the new base (run R14)

@@ -76,6 +76,12 @@ Clocks
   side against the clock pin must add the block's insertion delay.
 - The two clocks are asynchronous. Every path between them is bounded to 1 ns and has no hold check. The
   top must not add a timing relation between them.
+- Each SRAM macro's clock pin is driven by a clock gate of its own (``u_gate.u_icg`` inside each SRAM
+  wrapper), enabled by exactly the macro's chip enable and opened by ``scan_en``. The macro's clock
+  therefore runs only in the cycles in which it is read or written, and in every cycle of scan shift.
+  The gates were placed and sized for the macros' clock arrivals of release 1.2, so a chip SRAM view that
+  replaces the kit's model at the top keeps its gate and its clock budget. A compiled SRAM that gates its
+  own clock on chip enable makes the gate's saving small, but not the gate wrong.
 
 Resets
 ------

@@ -634,13 +634,13 @@ first stages are launched from the other domain.
 The ``clk`` tree has an insertion delay of at most 350 ps and a skew of at
 most 80 ps at the slow corner. Both neighbours build their trees to the same
 insertion, so the port registers on either side of the west and east edges
-line up. Each SRAM clock pin hangs on the register tree through a buffer of
-its own, added after the registers are balanced. The buffer takes its clock
-one level above the leaf branch of the macro's nearest register, so that the
-buffer and its wire to the macro add about the one level that it skips, and
-the macros see their clock at 229.1 to 266.1 ps against 241.7 to 265.8 ps at
-the registers at SS (run R10).
-The read paths have ample slack either way, and an earlier macro clock spares
+line up. Each SRAM macro is clocked through a clock gate of its own (see
+SRAM clock gating below), which takes the place of the macro's own clock
+buffer of release 1.1. The gate is fixed among the registers nearest the
+macro before the tree is built, and it drives the macro's wire. After the
+registers are balanced it is hung on a tap of the nearest leaf branches and
+sized so that the macro pin keeps its release 1.2 arrival at SS, its clock
+budget. The read paths have ample slack either way, and an earlier macro clock spares
 hold cells at the SRAM inputs. ``clk`` enters at the north centre.
 ``ring_clk`` drives only the flops of the ring corner, so its tree is small.
 
@@ -872,6 +872,90 @@ the workload's activity the block draws 97.9 mW at the slow corner (SS),
 71.9 mW of it in the macros by their Liberty power and the figures
 above, and the static drop at the slow corner is 0.66% (4.2 mV) on the
 worse rail (run R12).
+
+SRAM clock gating
+=================
+
+The RTL was frozen at 8f63ab9 and has changed once since, for the SRAM clock
+gates, with the power report as the reason. The release 1.3 commit of the
+gated wrappers (4778503) is the frozen base from which the late changes are
+made again and their frozen tables are compared.
+
+Release 1.2 draws 97.9 mW on the workload at SS (run R13). The sign-off power
+report splits it as follows, with leakage (2.4 mW in all) inside each class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - class
+     - power
+     - of which
+   * - macros
+     - 71.9 mW
+     - 40.35 mW clock pins, 1.93 mW leakage, 0.01 mW pin switching,
+       29.6 mW fixed estimates
+   * - sequential
+     - 16.8 mW
+     -
+   * - clock network
+     - 5.6 mW
+     -
+   * - combinational
+     - 3.6 mW
+     -
+
+The kit's SRAM Liberty charges 1.345 pJ on each rise and each fall of a
+macro's clock, 2.69 mW a macro at 1 GHz, whether or not ``ce_in`` is high, so
+the 15 macros' clock pins draw 40.35 mW. The macros are enabled in few cycles
+on the workload. Counted from the sign-off activity of run R13, as the share of
+cycles with ``ce_in`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - macros
+     - enable duty
+     - clock-pin power when gated
+   * - protection banks 0 to 7
+     - 0.44 to 0.74% each
+     - 0.13 mW
+   * - adjacency
+     - 1.22%
+     - 0.03 mW
+   * - repair, active epoch (1)
+     - 1.14 to 1.15% each
+     - 0.09 mW
+   * - repair, shadow epoch (0)
+     - 0.02 to 0.07% each
+     - 0.003 mW
+   * - all 15
+     -
+     - 0.26 mW
+
+The project's gate check counts the same duties on the RTL's workload run
+(0.41 to 1.20%). Gating each macro's clock with its chip enable therefore
+leaves 0.26 mW of the 40.35 mW, for about 57.8 mW in all, before the gates'
+own power, which is a few microwatts each, and less the macro clock buffers
+that the gates replace. The goal is 62 mW, the estimate plus the gates, the
+enables and 5%.
+
+Each SRAM wrapper clocks its macro through ``clock_gate`` with the macro's
+``ce`` as the enable and ``scan_en`` as the test enable, so in scan shift
+every macro is clocked. The macro keeps its ``ce_in`` pin. With the gate
+closed its outputs hold the last word read, where the project's model of
+release 1.2 gave unknowns, and no register may depend on that: every capture
+register loads macro data only in the cycle after a read of that macro, as
+section Pipeline requires. The enable cone is flop-fed and short (the stage
+valid and advance enable, the ring issue, the address mux and bank decode).
+Its setup is to the gate's own clock pin, which is early, and no stage is
+added.
+
+The power figures are estimates of the kit's macro model, which charges a
+clock edge with the macro disabled. A compiled SRAM that gates its clock
+inside on chip enable would save most of this by itself. The gates still stop
+the toggling of each macro's clock wire.
 
 Spare cells
 ===========
