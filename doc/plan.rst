@@ -7,8 +7,9 @@ Design
 
 Molokai-SRH imposes SRv6 TI-LFA repair lists on the packets of one 400 Gb/s
 host port of the DPU. It is one flat ASAP7 block, ``molokai``, clocked at
-1.0 GHz, with 15 SRAM macros and 53,719 placed cells, 2,474 of them hold
-cells (run R10; the plan's estimate was about 50,000). Packets enter on the
+1.0 GHz, with 15 SRAM macros and 53,357 placed cells, 1,872 of them hold
+cells, and 1,581 spare cells besides (run R14; the plan's estimate was about
+50,000). Packets enter on the
 west edge and leave on the east edge on 512-bit AXI4-Stream buses,
 one beat a cycle and in their arrival order.
 
@@ -868,10 +869,10 @@ most per area (5.4 uA/um2 against 3.4 uA/um2 for the 256x128 macros). We share
 each rail's 12.6 mV equally between the mesh with its via stacks and the M1 and
 M2 rails. The rails' 6.3 mV sets the largest spacing of the via stacks over the
 densest cells, and the mesh's 6.3 mV sets the strap width and pitch. On
-the workload's activity the block draws 97.9 mW at the slow corner (SS),
-71.9 mW of it in the macros by their Liberty power and the figures
-above, and the static drop at the slow corner is 0.66% (4.2 mV) on the
-worse rail (run R12).
+the workload's activity the block draws 57.7 mW at the slow corner (SS),
+31.8 mW of it in the macros by their Liberty power and the figures
+above, and the static drop at the slow corner is 0.59% on the worse rail
+(run R14). Before the SRAM clock gates it drew 97.9 mW (run R13).
 
 SRAM clock gating
 =================
@@ -939,7 +940,8 @@ The project's gate check counts the same duties on the RTL's workload run
 leaves 0.26 mW of the 40.35 mW, for about 57.8 mW in all, before the gates'
 own power, which is a few microwatts each, and less the macro clock buffers
 that the gates replace. The goal is 62 mW, the estimate plus the gates, the
-enables and 5%.
+enables and 5%. Sign-off measured 57.7 mW, with 0.26 mW left in the macros'
+clock pins (run R14).
 
 Each SRAM wrapper clocks its macro through ``clock_gate`` with the macro's
 ``ce`` as the enable and ``scan_en`` as the test enable, so in scan shift
@@ -1038,7 +1040,8 @@ The frozen layout has 93 islands: 65 on open rows and 28 in the strip, 87 in
 two rows and 6 in three. That is 1,581 spare cells and 221.0 um2, with the
 farthest site 18.9 um from an island (run R12). Against the design's own
 cells it is 2.37% of the cell area (9,336 um2) and 2.93% of the count (53,936
-placed cells), which misses the budget of 2% of placed cells:
+placed cells), which misses the budget of 2% of placed cells (2.38% and
+2.96% of the 53,357 cells of the gated base, run R14):
 
 * one island on every grid point that has two free rows within half a pitch
   gave 113 islands, 268.5 um2 (2.88%)
@@ -1052,7 +1055,7 @@ The channels take 28 islands whatever the pitch, because an island reaches
 only about 40 um of a channel 85 um long. The miss stands in signoff/pending.
 Spares are counted apart in every figure: placed cells, hold cells, the
 threshold share and utilization. Routed utilization is 59.85% with the spares
-and 59.23% without them (R12).
+and 59.23% without them (R12), 59.75% and 59.13% on the gated base (R14).
 
 Late change
 ===========
@@ -1363,34 +1366,37 @@ The figures above that runs have since measured:
      - 7,451.6 um2, depth 4, die 214.326 x 171.450 um
      - R1 and R2
    * - SRAM data-cycle margin, input hold buffers
-     - hold +7.6 ps at FF, 354 hold cells at SRAM inputs of 2,673 in all
+     - hold +7.2 ps at FF, 149 hold cells at SRAM inputs of 1,872 in all
        (SRAM figures stay estimates)
-     - R12
+     - R14
    * - size, with the spares counted apart
-     - 45,951 cells synthesized, 49,510 placed before the tree, 53,361 after
-       the tree and its hold repair, 53,833 after the repair at global route
-       and 53,936 routed; of the 2,673 hold cells 1,382 pad register inputs,
-       912 port registers, 354 SRAM inputs and 25 scan inputs
-     - R12
+     - 46,030 cells synthesized, 49,935 placed before the tree, 52,943 after
+       the tree and its hold repair, 53,277 after the repair at global route
+       and 53,357 routed; of the 1,872 hold cells 852 pad register inputs,
+       845 port registers, 149 SRAM inputs and 26 scan inputs
+     - R14
    * - spare islands at a 16.2 um pitch, no site over 20 um from one
-     - 93 islands, 1,581 cells, 221.0 um2 (2.37% of the cell area, 2.93% of
+     - 93 islands, 1,581 cells, 221.0 um2 (2.38% of the cell area, 2.96% of
        the count), farthest site 18.9 um
-     - R12
+     - R12, R14
    * - hold margins, 7 ps at registers and 13 ps at SRAM inputs over the 8 ps
        uncertainty
      - worst loss from the global-route estimate to the routed extraction of
        endpoints near the margin: 4.2 ps at registers, 10.4 ps at SRAM inputs
      - R10, on release 1.0's database
    * - late change, 3 + ``SKID_DEPTH`` flops beside their groups
-     - 7 registers and 24 cone cells synthesized; 41 cells added, 2
-       removed, none moved, 79 nets routed again; setup +88.1 ps at SS,
-       hold +7.6 ps at FF
-     - R12 (first made as E1 on release 1.0's database)
+     - 39 cells added, 2 removed, none moved, 76 nets routed again; setup
+       +132.2 ps at SS, hold +7.3 ps at FF
+     - R14 (first made as E1 on release 1.0's database, then in R12)
    * - second late change, 6 + ``SKID_DEPTH`` flops from spares
-     - 10 registers and 36 gates on 56 spares, 2 spare hold pads, no cell
-       added, 122 nets routed again; setup +85.9 ps at SS, hold +7.6 ps at
+     - 10 registers and 48 gates on 58 spares, no spare hold pad, no cell
+       added, 129 nets routed again; setup +131.4 ps at SS, hold +7.3 ps at
        FF
-     - R12, E2
-   * - logic power and IR drop
-     - 97.9 mW, 0.66% at SS
-     - R12
+     - R14 (first made as E2 in R12)
+   * - power and IR drop
+     - 57.7 mW, 0.59% at SS (97.9 mW before the SRAM clock gates, R13)
+     - R14
+   * - macro clock arrivals at SS within 10 ps of release 1.2's
+     - -6.4 to +7.3 ps; registers 221.6 to 263.4 ps, skew 42.5 ps with the
+       SRAM pins (own clock tree check)
+     - R14

@@ -168,8 +168,20 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 0
      - 9,557.0, 9,562.0 and 9,562.0 (spares included)
+   * - R14
+     - 48a2180
+     - release 1.3 flow: SRAM clock gates on the frozen base (eight trials of the gates' place and tap),
+       the punt change and the reason-2 change made again; sign-off PASS on the three with ``--record``,
+       57.7 to 57.8 mW
+     - 53,357, 53,394 and 53,394 (spares apart)
+     - +132.6, +132.2 and +131.4
+     - 0
+     - +7.2, +7.3 and +7.3 (FF)
+     - 0
+     - 0
+     - 9,523.6, 9,528.5 and 9,528.5 (spares included)
 
-``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R12's
+``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R14's
 layouts of the three configurations.
 
 Records
@@ -192,3 +204,4 @@ Records
    r12_spares_metal_eco
    eco_metal
    release_1_2
+   r14_sram_clock_gating
