@@ -875,7 +875,7 @@ above, and the static drop at the slow corner is 0.59% on the worse rail
 (run R14). Before the SRAM clock gates it drew 97.9 mW (run R13).
 
 SRAM clock gating
-=================
+-----------------
 
 The RTL was frozen at 8f63ab9 and has changed once since, for the SRAM clock
 gates, with the power report as the reason. The release 1.3 commit of the
