@@ -594,8 +594,7 @@ G4 by the documents.
      - minor
      - The same check binds into each capture register and fails when one
        takes macro data in any cycle but the one after a read of that macro.
-     - ``check_sram_gates`` (a late capture of the adjacency table's ring
-       read was tried on a copy and caught by this check alone)
+     - ``check_sram_gates`` on the workload and stall runs
    * - G4
      - The change breaks the stated freeze of the RTL at 8f63ab9.
      - minor

@@ -935,8 +935,9 @@ cycles with ``ce_in`` high:
      -
      - 0.26 mW
 
-The project's gate check counts the same duties on the RTL's workload run
-(0.41 to 1.20%). Gating each macro's clock with its chip enable therefore
+The project's gate check counts about the same duties on the RTL's workload
+run: 0.41 to 0.73% for the protection banks, 1.20% for the adjacency macro,
+1.11 to 1.12% for the active epoch and 0.04 to 0.05% for the shadow epoch. Gating each macro's clock with its chip enable therefore
 leaves 0.26 mW of the 40.35 mW, for about 57.8 mW in all, before the gates'
 own power, which is a few microwatts each, and less the macro clock buffers
 that the gates replace. The goal is 62 mW, the estimate plus the gates, the
