@@ -187,7 +187,10 @@ SRAM reads and capture
 ----------------------
 
 A macro's read data (``rd_out``) is valid only in the cycle after the read,
-the data cycle. The kit's model drives unknowns in every other cycle. We keep
+the data cycle, and must be treated as unknown in every other cycle. Since
+release 1.3 the macro's clock stops while it is not enabled, so the project's
+model keeps the last word there instead of driving unknowns, and the rule
+below is checked by the project's gate check instead of by the data. We keep
 packets and their entries together with the following rule, which holds for
 the protection, repair and adjacency reads alike:
 
@@ -203,8 +206,8 @@ a stall one cycle later leaves it in the packet's own stage register, so no
 stall loses an entry or hands it to the next packet.
 
 The project simulates every macro with its own model, in RTL and netlist runs
-alike. It overwrites on a write, reads unknown when the macro is not enabled,
-and has the pins of the macro's abstract. The kit's model ORs each write into
+alike. It overwrites on a write, reads unknown on a clock edge with the macro
+not enabled, and has the pins of the macro's abstract. The kit's model ORs each write into
 the old word, which would leave a table unable to clear a bit or shorten a
 list. Table contents and the epoch register are undefined at power-up and are
 never cleared by a reset, so the control plane writes every entry and the
