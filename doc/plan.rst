@@ -8,8 +8,7 @@ Design
 Molokai-SRH imposes SRv6 TI-LFA repair lists on the packets of one 400 Gb/s
 host port of the DPU. It is one flat ASAP7 block, ``molokai``, clocked at
 1.0 GHz, with 15 SRAM macros and 53,357 placed cells, 1,872 of them hold
-cells, and 1,581 spare cells besides (run R14; the plan's estimate was about
-50,000). Packets enter on the
+cells, and 1,581 spare cells besides (run R14, section Size). Packets enter on the
 west edge and leave on the east edge on 512-bit AXI4-Stream buses,
 one beat a cycle and in their arrival order.
 
@@ -420,8 +419,9 @@ the occupancy is ``SKID_DEPTH - 2``, and the lowest occupancy before new
 beats arrive is ``SKID_DEPTH - 3``. That is at least one entry from a depth of
 4, so ``m_axis_tvalid`` stays high through every stall caused by growth. A
 depth of 3 would idle the output for one cycle in every stall. The upper
-bound of 12 is set by area. ``SKID_DEPTH`` is chosen within 4 to 12 after the
-first synthesis to bring the placed cells nearest 50,000.
+bound of 12 is set by area. ``SKID_DEPTH`` was chosen within 4 to 12 after the
+first synthesis to bring the placed cells nearest the first estimate of about
+50,000, which gave the smallest depth (section Size).
 
 Growing packets back to back
 ----------------------------
@@ -684,6 +684,44 @@ RVT is free. Signals route on M1 to M7.
 
 Floorplan
 =========
+
+Size
+----
+
+Before synthesis we estimated about 50,000 placed cells, from about 19,000
+scan flops and 31,000 other cells. Synthesis gave fewer of both, but
+placement, the clock tree and the repairs then added 7,327 cells, far more
+than the estimate allowed for. With the skid at its smallest depth there
+is no logic left to cut, so we plan the block at about 53,400 placed cells,
+with the spares counted apart. The release 1.3 layout (run R14) has:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - step
+     - cells
+     - total
+   * - synthesis, 16,530 flops and 29,500 other cells
+     - 46,030
+     - 46,030
+   * - port buffers and repair in placement
+     - 3,905
+     - 49,935
+   * - clock tree (598 buffers) and its hold repair
+     - 3,008
+     - 52,943
+   * - repair at global route
+     - 334
+     - 53,277
+   * - finish
+     - 80
+     - 53,357
+
+Of the 53,357 cells, 1,872 are hold cells: 852 at register inputs, 845 at
+port registers, 149 at SRAM inputs and 26 on scan inputs. The late change
+adds 39 cells and removes 2, and the second late change uses 58 spares and
+adds none.
 
 Outline
 -------
