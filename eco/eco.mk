@@ -3,7 +3,7 @@
 # copy of them under ECO_SRC, in the order listed.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES ?= eco/punt_rtl.patch eco/punt_model.patch eco/punt_tb.patch
+ECO_PATCHES ?= eco/punt_rtl.patch eco/punt_model.patch eco/punt_tb.patch eco/punt_windows_tb.patch
 ECO_SOURCES_STAMP := $(ECO_SRC)/inputs.sha
 ECO_RTL_LIST := $(ECO_SRC)/files.f
 FROZEN_SOURCES = $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)
@@ -125,7 +125,8 @@ eco: $(ECO_GDS_STAMP) $(ECO_ROUTE_IMAGE_STAMP) $(ECO_IMAGE_STAMP) $(ECO_VIEWS_ST
 # The no-repair mark goes on top of the punt change, in a copy of its own.
 METAL_ECO_DIR := $(BUILD)/metal_eco
 METAL_ECO_SRC := $(METAL_ECO_DIR)/src
-METAL_ECO_PATCHES ?= $(ECO_PATCHES) eco/no_repair_rtl.patch eco/no_repair_model.patch eco/no_repair_tb.patch
+METAL_ECO_PATCHES ?= $(ECO_PATCHES) eco/no_repair_rtl.patch eco/no_repair_model.patch eco/no_repair_tb.patch \
+    eco/no_repair_windows_tb.patch
 METAL_ECO_SOURCES_STAMP := $(METAL_ECO_SRC)/inputs.sha
 METAL_ECO_RTL_LIST := $(METAL_ECO_SRC)/files.f
 

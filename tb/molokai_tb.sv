@@ -1612,6 +1612,213 @@ module molokai_tb;
     wait_drain();
     send_stream(40);
     check_counters("after the reset with next hops down");
+
+    // Event on a primary against the primary check moved by stalls
+    window_primary_set("primary check", 100, down_dest[0]);
+    check_counters("after the primary windows");
+  endtask
+
+  // LIVENESS WINDOWS
+  // Port form of a result, as far as the windows' outcomes differ
+  function automatic bit [31:0] window_form(model_result result);
+    return {23'd0, result.next_hop};
+  endfunction
+
+  function automatic bit [31:0] window_observed();
+    return {23'd0, output_hop};
+  endfunction
+
+  function automatic string window_name(model_result result);
+    case (result.outcome)
+      OUTCOME_PRIMARY:  return "PRIMARY";
+      OUTCOME_REPAIRED: return "REPAIRED";
+      default:          return "UNSUPPORTED";
+    endcase
+  endfunction
+
+  // One-beat packet that never grows: a truncated SRH when rewritten
+  function automatic packet_spec window_packet();
+    packet_spec spec = srh_packet(1'b0, 0, 0, 64);
+    spec.stated_length = 200;
+    return spec;
+  endfunction
+
+  // Inputs are set a little after the drive point, so that cycle numbers taken here are exact.
+  task automatic window_sync();
+    @(posedge clk);
+    #(period_ns * 0.6);
+  endtask
+
+  // m_axis_tready low for `cycles` from cycle `from`, high before and after
+  task automatic window_ready_low(longint from, int cycles);
+    ready_script.delete();
+    for (longint cycle = core_cycle + 1; cycle < from + cycles; cycle++)
+      ready_script.push_back(cycle < from);
+  endtask
+
+  // Runs the queued traffic to the end and keeps each packet to `dest` with its output form.
+  packet_record window_records [$];
+  bit [31:0]    window_forms [$];
+
+  task automatic window_collect(int dest, int limit = 3000);
+    int checked = board.packets_checked;
+    int waited = 0;
+    window_records.delete();
+    window_forms.delete();
+    while ((send_queue.size() > 0 || sending != null || board.pending.size() > 0 || output_bytes.size() > 0 ||
+            event_index.size() > 0 || fail_valid === 1'b1) && waited < limit) begin
+      @(posedge clk);
+      #(period_ns * 0.9);
+      waited++;
+      if (board.packets_checked != checked) begin
+        checked = board.packets_checked;
+        if (board.last_checked.dest == dest) begin
+          window_records.push_back(board.last_checked);
+          window_forms.push_back(window_observed());
+        end
+      end
+    end
+    check(waited < limit, $sformatf("window case did not drain in %0d cycles", limit));
+  endtask
+
+  // Each kept packet against the last event on `target`, which set it to `new_up`.
+  task automatic window_judge(window_tally tally, int target, bit new_up);
+    longint taken = board.liveness.change_cycle[target][$];
+    bit     saved [512];
+    check(board.liveness.change_up[target][$] == new_up, $sformatf("window %s: event on %0d not taken", tally.name, target));
+    foreach (window_records[n]) begin
+      packet_record record = window_records[n];
+      model_result  old_result;
+      model_result  new_result;
+      bit [31:0]    old_form;
+      bit [31:0]    new_form;
+      if (!tally.in_range(record.first_cycle, record.output_cycle, taken))
+        continue;
+      saved = board.model.live;
+      for (int i = 0; i < 512; i++)
+        board.model.live[i] = board.liveness.current(i);
+      board.model.live[target] = !new_up;
+      old_result = board.model.process(record.data, record.dest);
+      board.model.live[target] = new_up;
+      new_result = board.model.process(record.data, record.dest);
+      board.model.live = saved;
+      old_form = window_form(old_result);
+      new_form = window_form(new_result);
+      check(old_form != new_form, $sformatf("window %s: packet %0d leaves the same whether the read sees the event or not",
+                                            tally.name, record.id));
+      check(window_forms[n] == old_form || window_forms[n] == new_form,
+            $sformatf("window %s: packet %0d left as %h, neither %h nor %h", tally.name, record.id, window_forms[n], old_form,
+                      new_form));
+      tally.judge(record.first_cycle, record.output_cycle, taken, window_forms[n] == new_form, new_up ? "up" : "down",
+                  window_name((window_forms[n] == new_form) ? new_result : old_result));
+    end
+  endtask
+
+  // SOURCES OF DELAY
+  localparam int WINDOW_READY = 0;          // m_axis_tready low behind a 4-beat packet
+  localparam int WINDOW_GROWTH = 1;         // grown one-beat packets from an empty skid
+  localparam int WINDOW_STREAM_GROWTH = 2;  // grown one-beat packets behind a 4-beat packet
+
+  // The packet to `dest` is taken `lead` cycles after the traffic starts (after the last grown packet for growth),
+  // behind `hold` grown packets or `hold` cycles of m_axis_tready low from the 4-beat packet's u. One event on
+  // `target` is swept from one cycle before the low bound to one after the high bound, up and down in turn.
+  task automatic window_stall_test(string name, int kind, int target, int dest, int delay, int source, int lead,
+                                   int hold);
+    window_tally tally = new(name, kind, delay);
+    bit          state = board.liveness.current(target);
+
+    for (longint offset = tally.bound_low(0) - 1; offset <= tally.bound_high(LATENCY + delay) + 1; offset++)
+      for (int direction = 0; direction < 2; direction++) begin
+        longint start;
+        longint first;
+        window_sync();
+        start = core_cycle + 3;
+        first = start + lead;
+        if (source != WINDOW_GROWTH)
+          queue_packet(new_packet(1'b0, 256), up_dest[0], "window filler", OUTCOME_PRIMARY, 0, 0, start);
+        if (source == WINDOW_READY)
+          window_ready_low(start + LATENCY, hold);
+        else begin
+          for (int n = 0; n < hold; n++)
+            queue_packet(new_packet(1'b0, 64), down_dest[1], "window grown", OUTCOME_REPAIRED, 0, 0, start);
+          first += hold - 1 + ((source == WINDOW_STREAM_GROWTH) ? 4 : 0);
+        end
+        queue_packet(window_packet(), dest, $sformatf("window %s", name), -1, 0, 0, first);
+        state = !state;
+        queue_event(target, state, first + offset);
+        window_collect(dest);
+        window_judge(tally, target, state);
+      end
+    tally.report();
+  endtask
+
+  // Back-to-back packets to `dest` while a ring read of `table_id` waits for a cycle free of that table's
+  // lookups, with one event on `target` at `event_at` cycles from the start of the stream.
+  task automatic window_bubble_pass(int target, bit new_up, int dest, bit [3:0] table_id, int index, longint event_at,
+                                    output longint start);
+    bit [127:0] expected = (table_id == TABLE_PROTECTION) ? {96'd0, board.model.protection[index]} :
+                                                            {64'd0, board.model.adjacency[index]};
+
+    // The ring and the core clock meet in the same phase at every pass.
+    @(posedge ring_clk);
+    window_sync();
+    start = core_cycle + 3;
+    for (int n = 0; n < 100; n++)
+      queue_packet(window_packet(), dest, $sformatf("window bubble %0d", n), -1, 0, 0, start);
+    queue_event(target, new_up, start + event_at);
+    fork
+      ring_read_check(table_id, 12'(index), expected);
+      window_collect(dest);
+    join
+  endtask
+
+  // A first pass finds the packets that the bubble holds in ingress, and the event is then swept around the first.
+  task automatic window_bubble_test(string name, int kind, int target, int dest, bit [3:0] table_id, int index);
+    window_tally tally = new(name, kind, 1);
+    bit          state = !board.liveness.current(target);
+    longint      start;
+    longint      anchor = -1;
+    int          held = 0;
+
+    window_bubble_pass(target, state, dest, table_id, index, 120, start);
+    foreach (window_records[n])
+      if (window_records[n].output_cycle - window_records[n].first_cycle > LATENCY) begin
+        held++;
+        if (anchor < 0)
+          anchor = window_records[n].first_cycle - start;
+      end
+    $display("CHECK window %s: %0d packets held by the bubble, the first taken %0d cycles after the stream started", name,
+             held, anchor);
+    check(anchor >= 0, $sformatf("window %s: no packet held by a bubble", name));
+
+    for (longint offset = tally.bound_low(0) - 1; offset <= tally.bound_high(LATENCY + 1) + 1 && anchor >= 0; offset++)
+      for (int direction = 0; direction < 2; direction++) begin
+        state = !state;
+        window_bubble_pass(target, state, dest, table_id, index, anchor + offset, start);
+        window_judge(tally, target, state);
+      end
+    tally.report();
+    queue_event(target, !state);
+    wait_events();
+  endtask
+
+  // Every source before and after the primary check, u moved by 1 to 6 cycles where the source allows it
+  task automatic window_primary_set(string check_name, int target, int dest);
+    int growth_lead [4] = '{13, 12, 11, 10};
+    int growth_hold [4] = '{2, 2, 3, 4};
+    for (int delay = 1; delay <= 6; delay++) begin
+      window_stall_test($sformatf("%s, m_axis_tready low before, u - c0 - 13 = %0d", check_name, delay), WINDOW_PRIMARY,
+                        target, dest, delay, WINDOW_READY, 28 - delay, 14);
+      window_stall_test($sformatf("%s, m_axis_tready low after, u - c0 - 13 = %0d", check_name, delay), WINDOW_PRIMARY,
+                        target, dest, delay, WINDOW_READY, 4, delay);
+      if (delay <= 4)
+        window_stall_test($sformatf("%s, grown packets before, u - c0 - 13 = %0d", check_name, delay), WINDOW_PRIMARY,
+                          target, dest, delay, WINDOW_GROWTH, growth_lead[delay - 1], growth_hold[delay - 1]);
+      window_stall_test($sformatf("%s, grown packets after, u - c0 - 13 = %0d", check_name, delay), WINDOW_PRIMARY,
+                        target, dest, delay, (delay == 1) ? WINDOW_STREAM_GROWTH : WINDOW_GROWTH, 1, delay);
+    end
+    window_bubble_test($sformatf("%s, protection ring read bubble before", check_name), WINDOW_PRIMARY, target, dest,
+                       TABLE_PROTECTION, up_dest[3]);
   endtask
 
   // TEST: CORE RESET

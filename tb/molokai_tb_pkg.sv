@@ -281,6 +281,95 @@ package molokai_tb_pkg;
     endfunction
   endclass
 
+  // LIVENESS READ WINDOWS
+  // Events around one liveness read, sorted by the read's bounds from c0 and u as the ports show them.
+  localparam int WINDOW_PRIMARY = 0;
+  localparam int WINDOW_RECHECK = 1;
+
+  function automatic string cycle_name(string base, longint offset);
+    if (offset < 0)
+      return $sformatf("%s-%0d", base, -offset);
+    return $sformatf("%s+%0d", base, offset);
+  endfunction
+
+  class window_tally;
+    string name;
+    int    kind;
+    int    seen_count;
+    int    free_count;
+    int    not_seen_count;
+    int    planned;                // u - c0 - 13 that the stalls are built for
+    int    delay_low;
+    int    delay_high;
+    string free_outcomes;
+
+    function new(string name, int kind, int planned);
+      this.name = name;
+      this.kind = kind;
+      this.planned = planned;
+      seen_count = 0;
+      free_count = 0;
+      not_seen_count = 0;
+      delay_low = 1000;
+      delay_high = -1;
+      free_outcomes = "";
+    endfunction
+
+    function int stage();
+      return (kind == WINDOW_PRIMARY) ? STAGE_PRIMARY : STAGE_RECHECK;
+    endfunction
+
+    // Last cycle whose event the read must see, and first cycle whose event it must not
+    function longint bound_low(longint first);
+      return first + stage() - EVENT_DELAY;
+    endfunction
+
+    function longint bound_high(longint offered);
+      return offered - (LATENCY - stage()) - (EVENT_DELAY - 1);
+    endfunction
+
+    // Only delayed packets with the event from one cycle before the low bound to one after the high bound count.
+    function bit in_range(longint first, longint offered, longint taken);
+      return offered - first > LATENCY && taken >= bound_low(first) - 1 && taken <= bound_high(offered) + 1;
+    endfunction
+
+    function void judge(longint first, longint offered, longint taken, bit seen, string event_name, string outcome);
+      string where = $sformatf("%s: %s event taken at %s, packet in at %0d and out at %s", name, event_name,
+                               cycle_name("c0", taken - first), first, cycle_name("c0", offered - first));
+      int    delay = int'(offered - first) - LATENCY;
+      if (!in_range(first, offered, taken))
+        return;
+      if (delay < delay_low)
+        delay_low = delay;
+      if (delay > delay_high)
+        delay_high = delay;
+      if (taken <= bound_low(first)) begin
+        seen_count++;
+        check(seen, $sformatf("%s, at or before the bound %s, not seen: %s", where, cycle_name("c0", bound_low(first) - first),
+                              outcome));
+      end else if (taken >= bound_high(offered)) begin
+        not_seen_count++;
+        check(!seen, $sformatf("%s, at or after the bound %s, seen: %s", where, cycle_name("u", bound_high(offered) - offered),
+                               outcome));
+      end else begin
+        free_count++;
+        free_outcomes = {free_outcomes, $sformatf(" %s/%s %s %s", cycle_name("c0", taken - first), cycle_name("u", taken - offered),
+                                                  event_name, outcome)};
+      end
+    endfunction
+
+    function void report();
+      $display("CHECK window %s: %0d seen, %0d free, %0d not seen, u - c0 - %0d from %0d to %0d", name, seen_count,
+               free_count, not_seen_count, LATENCY, delay_low, delay_high);
+      $display("CHECK window %s free:%s", name, free_outcomes);
+      check(delay_low == planned && delay_high == planned,
+            $sformatf("window %s: u - c0 - %0d from %0d to %0d, built for %0d", name, LATENCY, delay_low, delay_high, planned));
+      check(seen_count > 0 && free_count > 0 && not_seen_count > 0,
+            $sformatf("window %s: a region is empty (%0d seen, %0d free, %0d not seen)", name, seen_count, free_count,
+                      not_seen_count));
+    endfunction
+  endclass
+
   // TABLE CHANGE IN FLIGHT
   localparam int CHANGE_PROTECTION = 0;
   localparam int CHANGE_EPOCH = 1;
