@@ -290,8 +290,10 @@ Timing
 We call u the cycle in which a packet's first beat is first offered on
 ``m_axis``. For a first beat taken in cycle c0, u is c0 + 13 or later. It is
 later when an earlier beat still waits in ``ingress`` ahead of it, when the
-pipeline stalls or a bubble is inserted while the beat is in ``ingress`` or
-in stages 1 to 12, or when earlier beats still wait in the skid. The
+pipeline stalls while the beat is in ``ingress`` or in stages 1 to 12, when a
+bubble is inserted while the beat waits in ``ingress``, or when earlier beats
+still wait in the skid. A bubble enters at stage 1 and delays only the beats
+behind it. The
 pipeline stalls on a full skid, which follows from ``m_axis_tready`` low and
 also from the extra beats of grown packets ahead, even while
 ``m_axis_tready`` stays high. *Nothing stalls* for a packet when
