@@ -3,7 +3,8 @@
 # copy of them under ECO_SRC, in the order listed.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES ?= eco/punt_rtl.patch eco/punt_model.patch eco/punt_tb.patch eco/punt_windows_tb.patch
+ECO_PATCHES ?= eco/punt_rtl.patch eco/punt_model.patch eco/punt_tb.patch eco/punt_windows_tb.patch \
+    eco/punt_resend_tb.patch
 ECO_SOURCES_STAMP := $(ECO_SRC)/inputs.sha
 ECO_RTL_LIST := $(ECO_SRC)/files.f
 FROZEN_SOURCES = $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)

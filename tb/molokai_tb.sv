@@ -1302,11 +1302,77 @@ module molokai_tb;
       check(board.packets_checked == target, $sformatf("phase %0d: %0d packets checked, expected %0d", phase, board.packets_checked, target));
       idle_cycles(20);
     end
+    first_input_stall();
     check(output_idle_cycles == 0, $sformatf("output idle for %0d cycles inside bursts", output_idle_cycles));
     $display("CHECK backpressure: %0d packets, %0d cycles of s_axis_tready low with data offered",
              board.packets_checked, input_stall_cycles);
     check(input_stall_cycles > 100, "backpressure never reached the input");
     check_counters("after backpressure");
+  endtask
+
+  // FIRST INPUT STALL
+  // One-beat packets at a beat a cycle with m_axis_tready high: `lead` primary packets that keep their length,
+  // `grown` repaired packets that gain an output beat each, then primary packets to keep the input busy. Gives the
+  // cycles in which the beats were taken and the first cycle with a beat offered and s_axis_tready low.
+  task automatic stream_to_first_drop(int lead, int grown, string name, ref longint taken[$], output longint drop);
+    int     tail = 24;
+    longint start = core_cycle + 10;
+    longint last = start + lead + grown + tail + 2 * LATENCY;
+    taken.delete();
+    drop = -1;
+    for (int n = 0; n < lead + grown + tail; n++) begin
+      if (n >= lead && n < lead + grown)
+        queue_packet(new_packet(1'b0, random_range(58, 64)), down_dest[n % 3], $sformatf("%s grown %0d", name, n - lead),
+                     OUTCOME_REPAIRED, 0, 0, start);
+      else
+        queue_packet(new_packet(1'b0, random_range(58, 64)), up_dest[n % 8], $sformatf("%s primary %0d", name, n),
+                     OUTCOME_PRIMARY, 0, 0, start);
+    end
+
+    // Sampled after the bench has read the ports in the same cycle
+    while (drop < 0 && core_cycle < last) begin
+      @(posedge clk);
+      #(period_ns * 0.8);
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        taken.push_back(core_cycle);
+      else if (s_axis_tvalid === 1'b1 && taken.size() > 0)
+        drop = core_cycle;
+    end
+    wait_drain();
+    idle_cycles(20);
+  endtask
+
+  // The skid's write of a packet's first beat falls one cycle before u and advance is registered, so the n-th
+  // grown packet taken in c0 stalls cycle c0 + 13, and the beat taken then leaves s_axis_tready low in c0 + 14.
+  task automatic first_input_stall();
+    longint taken [$];
+    longint drop;
+    longint expected;
+    int     passed;
+    int     lead [2] = '{0, 12};
+    int     allowed [2] = '{2, 1};        // grown packets before the first stall at SKID_DEPTH 4
+    string  names [2] = '{"from an empty skid", "in a steady stream"};
+
+    for (int n = 0; n < 2; n++) begin
+      stream_to_first_drop(lead[n], 4, names[n], taken, drop);
+      if (taken.size() <= lead[n] + allowed[n]) begin
+        report_error($sformatf("first stall %s: only %0d beats taken", names[n], taken.size()));
+        continue;
+      end
+      expected = taken[lead[n] + allowed[n] - 1] + LATENCY + 1;
+      passed = 0;
+      for (int g = 0; g < 4; g++)
+        if (taken[lead[n] + g] + LATENCY < drop)
+          passed++;
+      $display("CHECK first stall %s: grown packets taken from cycle %0d, s_axis_tready first low in %0d (expected %0d), %0d grown packets passed",
+               names[n], taken[lead[n]], drop, expected, passed);
+      check(taken[taken.size() - 1] - taken[0] == taken.size() - 1,
+            $sformatf("first stall %s: beats not taken one a cycle before it", names[n]));
+      check(drop == expected, $sformatf("first stall %s: s_axis_tready first low in cycle %0d, expected %0d after %0d grown packets",
+                                        names[n], drop, expected, allowed[n]));
+      check(passed == allowed[n], $sformatf("first stall %s: %0d grown packets passed back to back, expected %0d", names[n], passed,
+                                            allowed[n]));
+    end
   endtask
 
   // TEST: STALLS
@@ -1354,7 +1420,295 @@ module molokai_tb;
       check(ring_accesses - reads_before >= 4, $sformatf("phase %0d had too few ring reads", phase));
       idle_cycles(20);
     end
+    counter_reads_in_traffic();
+    ring_access_against_lookups();
     check_counters("after the stall phases");
+  endtask
+
+  // COUNTER READS IN TRAFFIC
+  // Packets are counted between two reads, so only relations that hold across time are checked while they flow:
+  // no counter goes back, a value is never above a later read of a counter that has already counted its packets,
+  // and every value lies between the scoreboard's counts before the request and after its result.
+  function automatic packet_spec counted_packet(int n, output int dest);
+    packet_spec spec = mixed_packet(64, 500);
+    case (n % 8)
+      0, 4: dest = down_dest[6 + (n / 8) % 2];
+      1: dest = down_dest[(n / 8) % 6];
+      2: begin
+        spec = srh_packet(n % 2, 6, 5, 0);
+        spec.stated_length = 600;
+        spec.length = spec.insert_offset() - 3;
+        dest = down_dest[1];
+      end
+      default: dest = up_dest[n % 8];
+    endcase
+    return spec;
+  endfunction
+
+  task automatic counter_reads_in_traffic();
+    int         order [9] = '{4, 2, 4, 2, 5, 0, 1, 3, 6};
+    longint     last [COUNTER_COUNT];
+    int         last_read [COUNTER_COUNT];
+    int         moved [COUNTER_COUNT];
+    longint     sum_value = -1;            // counter 0 waiting for reads of counters 1 to 3 behind it
+    int         sum_read = -1;
+    int         reads = 0;
+    int         busy_reads = 0;
+    int         queued = 0;
+    bit         reading = 1;
+    bit [127:0] value;
+    longint     quiet [COUNTER_COUNT];
+
+    for (int c = 0; c < COUNTER_COUNT; c++) begin
+      last[c] = -1;
+      last_read[c] = -1;
+      moved[c] = 0;
+    end
+
+    // Stream kept full while the counters are read in turn
+    fork
+      while (reading) begin
+        while (send_queue.size() < 16) begin
+          int dest;
+          packet_spec spec = counted_packet(queued, dest);
+          queue_packet(spec, dest, $sformatf("counted packet %0d", queued));
+          if (queued % 40 == 0)
+            queue_event(200 + queued % 97, queued % 80 == 0);
+          queued++;
+        end
+        @(posedge clk);
+      end
+      begin
+        for (int n = 0; n < 3 * $size(order); n++) begin
+          int     c = order[n % $size(order)];
+          longint low = board.count_low[c];
+          longint high;
+          bit     busy = board.pending.size() > 0;
+          longint v;
+          ring_read(TABLE_COUNTERS, 12'(c), value);
+          high = board.count_high[c] + ((c < 6) ? board.pending.size() : 0);
+          busy = busy && board.pending.size() > 0;
+          v = value[31:0];
+          reads++;
+          if (busy)
+            busy_reads++;
+          check(value[127:32] == 0, $sformatf("counter %0d read in traffic with upper bits %h", c, value[127:32]));
+          check(v >= low && v <= high, $sformatf("counter %0d reads %0d in traffic, expected %0d to %0d", c, v, low, high));
+          if (last[c] >= 0) begin
+            check(v >= last[c], $sformatf("counter %0d went back from %0d to %0d in traffic", c, last[c], v));
+            if (v > last[c])
+              moved[c]++;
+          end
+          if (c == 2)
+            for (int earlier = 4; earlier <= 5; earlier++)
+              check(v >= last[earlier], $sformatf("counter %0d read %0d before counter 2 read %0d", earlier, last[earlier], v));
+          if (c == 0) begin
+            for (int earlier = 1; earlier <= 3; earlier++)
+              check(v >= last[earlier], $sformatf("counter %0d read %0d before counter 0 read %0d", earlier, last[earlier], v));
+            sum_value = v;
+            sum_read = reads;
+          end
+          last[c] = v;
+          last_read[c] = reads;
+          if (sum_read >= 0 && last_read[1] > sum_read && last_read[2] > sum_read && last_read[3] > sum_read) begin
+            check(sum_value <= last[1] + last[2] + last[3],
+                  $sformatf("counter 0 read %0d above counters 1 to 3 read after it (%0d + %0d + %0d)", sum_value, last[1],
+                            last[2], last[3]));
+            sum_read = -1;
+          end
+        end
+        reading = 0;
+      end
+    join
+    wait_drain();
+    wait_events();
+    idle_cycles(20);
+
+    // With nothing in flight over the reads the relations hold exactly
+    for (int c = 0; c < COUNTER_COUNT; c++) begin
+      ring_read(TABLE_COUNTERS, 12'(c), value);
+      quiet[c] = value[31:0];
+    end
+    $display("CHECK counters in traffic: %0d reads, %0d with packets in flight, counter 4 rose %0d times and counter 2 %0d times over %0d packets",
+             reads, busy_reads, moved[4], moved[2], queued);
+    $display("CHECK counters at rest after the traffic: %0d %0d %0d %0d %0d %0d %0d", quiet[0], quiet[1], quiet[2], quiet[3],
+             quiet[4], quiet[5], quiet[6]);
+    check(quiet[0] == quiet[1] + quiet[2] + quiet[3], "counter 0 is not the sum of counters 1 to 3 at rest");
+    check(quiet[4] <= quiet[2] && quiet[5] <= quiet[2], "counter 4 or 5 above counter 2 at rest");
+    for (int c = 0; c < COUNTER_COUNT; c++)
+      check(quiet[c] >= last[c], $sformatf("counter %0d at rest %0d below its value in traffic %0d", c, quiet[c], last[c]));
+    check(busy_reads >= 15, $sformatf("only %0d counter reads with packets in flight", busy_reads));
+    check(moved[4] >= 2 && moved[2] >= 2, "counters 2 and 4 did not move between reads in traffic");
+  endtask
+
+  // RING ACCESS AGAINST A LOOKUP IN EVERY CYCLE
+  // One-beat repaired packets that end before their insertion point keep their length, so with m_axis_tready high
+  // the protection and adjacency tables are both read in every cycle. A ring access then waits for its bubble, which
+  // the input shows as one cycle of s_axis_tready low, more than 32 cycles after the request's word 9 was sent.
+  // Two-beat repaired packets that stay two beats read each table every other cycle, so an access takes a free
+  // cycle and the input never stalls.
+  task automatic ring_access_against_lookups();
+    bit [3:0]   tables [2] = '{TABLE_PROTECTION, TABLE_ADJACENCY};
+    string      names [2] = '{"in every cycle", "in every other cycle"};
+    longint     sent [2];
+    longint     done [2];
+    ring_frame  request;
+    ring_frame  result;
+
+    for (int every_other = 0; every_other < 2; every_other++) begin
+      longint drops [$];
+      int     queued = 0;
+      bit     streaming = 1;
+
+      fork
+        while (streaming) begin
+          while (send_queue.size() < 16) begin
+            packet_spec spec;
+            if (every_other)
+              spec = new_packet(1'b0, random_range(65, 100));
+            else begin
+              spec = srh_packet(1'b0, 6, 5, random_range(59, 64));
+              spec.stated_length = 600;
+            end
+            queue_packet(spec, down_dest[every_other ? 0 : queued % 3], $sformatf("lookup %s %0d", names[every_other], queued),
+                         OUTCOME_REPAIRED);
+            queued++;
+          end
+          @(posedge clk);
+          #(period_ns * 0.8);
+          if (queued > 40 && s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1)
+            drops.push_back(core_cycle);
+        end
+        begin
+          idle_cycles(60);
+          foreach (tables[n]) begin
+            bit [15:0]  address = {tables[n], 12'((n == 0) ? down_dest[0] : 8'h11)};
+            bit [127:0] expected = (n == 0) ? {96'd0, board.model.protection[down_dest[0]]} : {64'd0, board.model.adjacency[8'h11]};
+            request = new(8'd0, OPCODE_READ, STATUS_NEW, address, random_wide());
+            request.label = "read against lookups";
+            send_frame(request);
+            ring_accesses++;
+            check(request.status() == STATUS_ACCEPTED, $sformatf("read against lookups: %s", request.describe()));
+            poll_result(address, result);
+            check(result.status() == STATUS_DONE && result.data() == expected,
+                  $sformatf("read of table %0d against lookups %s: status %0d data %h, expected %h", tables[n],
+                            names[every_other], result.status(), result.data(), expected));
+            sent[n] = request.last_word_cycle;
+            done[n] = result.status_cycle;
+            idle_cycles(40);
+          end
+          streaming = 0;
+        end
+      join
+      wait_drain();
+      idle_cycles(20);
+
+      $display("CHECK ring reads against lookups %s: %0d packets, word 9 sent at %0d and %0d, s_axis_tready low in %0d cycles%s",
+               names[every_other], queued, sent[0], sent[1], drops.size(),
+               (drops.size() == 2) ? $sformatf(", at %0d and %0d", drops[0], drops[1]) : "");
+      check(drops.size() == (every_other ? 0 : 2),
+            $sformatf("%0d cycles of s_axis_tready low for two ring reads against lookups %s, expected %0d", drops.size(),
+                      names[every_other], every_other ? 0 : 2));
+      if (!every_other && drops.size() == 2)
+        foreach (drops[n])
+          check(drops[n] > sent[n] + 32 && drops[n] < done[n],
+                $sformatf("bubble for the read of table %0d seen in cycle %0d, word 9 sent in %0d and DONE seen in %0d", tables[n],
+                          drops[n], sent[n], done[n]));
+    end
+  endtask
+
+  // TABLE WRITES AGAINST A PACKET IN EVERY CYCLE
+  // Short packets that use the entry being written are taken back to back from before the write until after its
+  // DONE, so that some leave just before word 9 and some are taken just after DONE. Those must use the old and the
+  // new value, which the next hop shows for the protection and adjacency writes.
+  task automatic table_writes_in_dense_traffic(int dest);
+    string names [3] = '{"protection write", "adjacency write", "epoch flip"};
+
+    for (int kind = 0; kind < 3; kind++) begin
+      packet_record records [$];
+      table_change  change;
+      int           last_id = board.packets_opened - 1;
+      int           old_hop = (kind == 0) ? board.model.adjacency[8'h12][8:0] : (kind == 1) ? board.model.adjacency[8'h12][8:0] : -1;
+      int           new_hop = (kind == 0) ? 32 : (kind == 1) ? 334 : -1;
+      int           target = (kind == 0) ? dest : down_dest[1];
+      longint       nearest_old = -1;
+      longint       nearest_new = 64'h7fff_ffff_ffff_ffff;
+      int           between = 0;
+      int           queued = 0;
+      bit           streaming = 1;
+
+      fork
+        while (streaming) begin
+          while (send_queue.size() < 8) begin
+            queue_packet(new_packet(queued % 2, random_range((queued % 2) ? 58 : 54, 64)), target,
+                         $sformatf("%s packet %0d", names[kind], queued), (kind == 0) ? -1 : OUTCOME_REPAIRED);
+            queued++;
+          end
+          @(posedge clk);
+          foreach (board.pending[p])
+            if (board.pending[p].id > last_id) begin
+              records.push_back(board.pending[p]);
+              last_id = board.pending[p].id;
+            end
+        end
+        begin
+          idle_cycles(60);
+          case (kind)
+            0: begin
+              bit [31:0] value = protection_entry(1'b1, 3, new_hop);
+              change = new(CHANGE_PROTECTION, dest, board.model.protection[dest], value);
+              board.add_change(change);
+              board.model.protection[dest] = value;
+              ring_write(TABLE_PROTECTION, 12'(dest), {random_word(), random_word(), random_word(), value}, 0, change);
+            end
+            1: begin
+              bit [63:0] value = adjacency_entry(1'b1, new_hop);
+              change = new(CHANGE_ADJACENCY, 8'h12, board.model.adjacency[8'h12], value);
+              board.add_change(change);
+              board.model.adjacency[8'h12] = value;
+              ring_write(TABLE_ADJACENCY, 12'h12, {random_word(), random_word(), value}, 0, change);
+            end
+            default: begin
+              bit [127:0] data = random_wide();
+              data[0] = !board.model.epoch;
+              change = new(CHANGE_EPOCH, 0, board.model.epoch, !board.model.epoch);
+              board.add_change(change);
+              board.model.epoch = !board.model.epoch;
+              ring_write(TABLE_CONTROL, 12'd0, data, 0, change);
+            end
+          endcase
+          idle_cycles(60);
+          streaming = 0;
+        end
+      join
+      wait_drain();
+
+      foreach (records[n]) begin
+        if (records[n].matched == null)
+          continue;
+        if (records[n].output_cycle < change.start_cycle()) begin
+          if (records[n].output_cycle > nearest_old)
+            nearest_old = records[n].output_cycle;
+          if (old_hop >= 0)
+            check(records[n].matched.next_hop == old_hop, $sformatf("%s: packet out at %0d before word 9 at %0d went to %0d, expected %0d",
+                                                                   names[kind], records[n].output_cycle, change.start_cycle(),
+                                                                   records[n].matched.next_hop, old_hop));
+        end else if (records[n].first_cycle > change.done_cycle) begin
+          if (records[n].first_cycle < nearest_new)
+            nearest_new = records[n].first_cycle;
+          if (new_hop >= 0)
+            check(records[n].matched.next_hop == new_hop, $sformatf("%s: packet in at %0d after DONE at %0d went to %0d, expected %0d",
+                                                                   names[kind], records[n].first_cycle, change.done_cycle,
+                                                                   records[n].matched.next_hop, new_hop));
+        end else
+          between++;
+      end
+      $display("CHECK %s against a packet in every cycle: word 9 at %0d, DONE at %0d, last packet out before it at %0d, first taken after it at %0d, %0d in between",
+               names[kind], change.start_cycle(), change.done_cycle, nearest_old, nearest_new, between);
+      check(nearest_old >= change.start_cycle() - 8 && nearest_new <= change.done_cycle + 8,
+            $sformatf("%s: no packet within 8 cycles of word 9 and of DONE", names[kind]));
+      idle_cycles(20);
+    end
   endtask
 
   // TEST: TABLES
@@ -1481,6 +1835,7 @@ module molokai_tb;
     idle_cycles(50);
     set_adjacency(8'h12, adjacency_entry(1'b1, 333));
     wait_drain();
+    table_writes_in_dense_traffic(flip_dest);
 
     // Bits beyond an entry's width
     ring_write(TABLE_PROTECTION, 12'(dest), {96'hffff_ffff_ffff_ffff_ffff_ffff, 32'h0001_2345});
@@ -2024,6 +2379,7 @@ module molokai_tb;
           check_sentinels();
         end
         ring_garbage = 0;
+        write_cut_inside_frame(dest);
         wait_drain();
         background_stop = 1;
       end
@@ -2054,6 +2410,39 @@ module molokai_tb;
             $sformatf("result %0d ring cycles after a ring reset: status %0d, expected PENDING", results[n].first_word_ring - start,
                       results[n].status()));
     end
+  endtask
+
+  // WRITE CUT INSIDE ITS FRAME BY A RING RESET
+  // The node claims the WRITE at word 0 but sends it to the core only once word 9 has arrived. A ring reset three
+  // ring cycles into the frame drops word 9, so the entry must keep its old value.
+  task automatic write_cut_inside_frame(int dest);
+    bit [31:0]  entry = protection_entry(1'b1, 2, 70);
+    bit [127:0] old_value = {96'd0, board.model.protection[dest]};
+    ring_frame  frame;
+    ring_frame  result;
+
+    check(entry != old_value[31:0], "write cut inside its frame: new entry equals the old one");
+    frame = new(8'd0, OPCODE_WRITE, STATUS_NEW, {TABLE_PROTECTION, 12'(dest)}, {96'd0, entry});
+    frame.label = "write cut inside its frame";
+    ring_queue.push_back(frame);
+    while (frame.first_word_ring < 0)
+      @(posedge ring_clk);
+    ring_reset(RING_RESET_CYCLES, frame.first_word_ring + 3);
+    check(frame.lost, "write cut inside its frame came back");
+    result = new(8'd0, OPCODE_RESULT, STATUS_NEW, 16'h0, random_wide());
+    result.label = "result after a write cut inside its frame";
+    send_frame(result);
+    check(result.status() == STATUS_NONE, $sformatf("result after a write cut inside its frame: %s", result.describe()));
+    frame = new(8'd0, OPCODE_READ, STATUS_NEW, {TABLE_PROTECTION, 12'(dest)}, random_wide());
+    frame.label = "read after a write cut inside its frame";
+    send_frame(frame);
+    check(frame.status() == STATUS_ACCEPTED, $sformatf("read after a write cut inside its frame: %s", frame.describe()));
+    poll_result({TABLE_PROTECTION, 12'(dest)}, result);
+    $display("CHECK write cut inside its frame by a ring reset: entry reads %h, old %h, new %h", result.data(), old_value,
+             {96'd0, entry});
+    check(result.status() == STATUS_DONE && result.data() == old_value,
+          $sformatf("write cut inside its frame: read after status %0d data %h, expected the old entry %h", result.status(),
+                    result.data(), old_value));
   endtask
 
   // TEST: CROSSING
@@ -2210,6 +2599,8 @@ module molokai_tb;
     release_first_access(read_dest, other_dest, RESET_CYCLES, 10.0);
     release_first_access(read_dest, other_dest, 100, -15.0);
     release_first_access(read_dest, other_dest, 100, 20.0);
+    request_at_reset_entry(read_dest);
+    result_around_read_end(read_dest);
     check_counters("after the last release");
   endtask
 
@@ -2368,6 +2759,103 @@ module molokai_tb;
           $sformatf("fail_ready rose %0d cycles after rst_n", fail_ready_rise - rise_cycle));
     check(first_event_after_reset == rise_cycle + RESET_EXIT,
           $sformatf("first event after the release taken %0d cycles after rst_n rose", first_event_after_reset - rise_cycle));
+  endtask
+
+  // REQUEST AT THE START OF A CORE RESET
+  // A READ claimed before rst_n falls, in the 4 ring cycles in which the node may not yet see it, and after. One
+  // ACCEPTED after the fall must finish FAILED, and one claimed after a fifth ring edge gets CORE_RESET, the fifth
+  // being allowed for a late sample of the reset.
+  task automatic request_at_reset_entry(int read_dest);
+    real        offsets [6] = '{-10.0, 0.0, 5.0, 10.0, 15.0, 40.0};
+    bit [15:0]  address = {TABLE_PROTECTION, 12'(read_dest)};
+    bit [127:0] expected = {96'd0, board.model.protection[read_dest]};
+    int         in_window = 0;
+    ring_frame  frame;
+    ring_frame  result;
+
+    foreach (offsets[n]) begin
+      real    fall_ns;
+      real    claim_ns;
+      longint at;
+      wait_drain();
+      @(posedge clk);
+      #(period_ns * 0.1);
+      at = core_cycle + 80;
+      fall_ns = $realtime + (real'(at - core_cycle) + 0.4) * period_ns;
+      core_reset_start(100, at);
+      frame = new(8'd0, OPCODE_READ, STATUS_NEW, address, random_wide());
+      frame.label = "read at reset entry";
+      frame.not_before_ns = fall_ns + offsets[n] - 0.5 * ring_period_ns;
+      send_frame(frame);
+
+      // Word 0 is sampled on ring_out 1.75 ring cycles after the edge at which the node claimed it.
+      claim_ns = frame.status_time - 1.75 * ring_period_ns - core_reset_fall_ns;
+      if (frame.status() == STATUS_ACCEPTED) begin
+        poll_result(address, result);
+        if (claim_ns >= 0.0)
+          check(result.status() == STATUS_FAILED,
+                $sformatf("read claimed %0.1f ns after rst_n fell: ACCEPTED, then %0d, expected FAILED", claim_ns, result.status()));
+        else
+          check(result.status() == STATUS_FAILED || (result.status() == STATUS_DONE && result.data() == expected),
+                $sformatf("read claimed %0.1f ns before rst_n fell: status %0d data %h", -claim_ns, result.status(), result.data()));
+        $display("CHECK read claimed %0.1f ns from rst_n falling: ACCEPTED, finished %0d", claim_ns, result.status());
+      end else begin
+        check(frame.status() == STATUS_CORE_RESET && claim_ns >= 0.0,
+              $sformatf("read claimed %0.1f ns from rst_n falling: status %0d", claim_ns, frame.status()));
+        $display("CHECK read claimed %0.1f ns from rst_n falling: status %0d", claim_ns, frame.status());
+      end
+      if (claim_ns > 5.0 * ring_period_ns)
+        check(frame.status() == STATUS_CORE_RESET,
+              $sformatf("read claimed %0.1f ns after rst_n fell: status %0d, expected CORE_RESET", claim_ns, frame.status()));
+      if (claim_ns > 0.0 && claim_ns <= 4.0 * ring_period_ns)
+        in_window++;
+      while (rst_n !== 1'b1)
+        @(posedge clk);
+    end
+    check(in_window >= 2, $sformatf("only %0d reads claimed in the 4 ring cycles after rst_n fell", in_window));
+  endtask
+
+  // RESULT AROUND THE END OF A READ
+  // A RESULT sent d ring cycles after the READ came back, d from 0 to 24. Its answer is fixed at its word 0, PENDING
+  // without data while the read is outstanding and then DONE with the entry. Word 9 of the READ came back two ring
+  // cycles after it was sent, so a RESULT with d + 2 of 20 or more must read DONE.
+  task automatic result_around_read_end(int read_dest);
+    bit [15:0]  address = {TABLE_PROTECTION, 12'(read_dest)};
+    bit [127:0] expected = {96'd0, board.model.protection[read_dest]};
+    int         first_done = -1;
+    int         pending_seen = 0;
+    ring_frame  request;
+    ring_frame  result;
+
+    for (int delay = 0; delay <= 24; delay += 2) begin
+      request = new(8'd0, OPCODE_READ, STATUS_NEW, address, random_wide());
+      request.label = "read before a timed result";
+      send_frame(request);
+      ring_accesses++;
+      check(request.status() == STATUS_ACCEPTED, $sformatf("read before a timed result: %s", request.describe()));
+      repeat (delay)
+        @(posedge ring_clk);
+      result = new(8'd0, OPCODE_RESULT, STATUS_NEW, 16'(random_word()), random_wide());
+      result.label = "timed result";
+      send_frame(result);
+      if (result.status() == STATUS_DONE) begin
+        check(result.received[1] == address && result.data() == expected,
+              $sformatf("result %0d ring cycles after the read: %s", delay, result.describe()));
+        if (first_done < 0)
+          first_done = delay;
+      end else begin
+        check(result.status() == STATUS_PENDING, $sformatf("result %0d ring cycles after the read: %s", delay, result.describe()));
+        check(delay + 2 < 20, $sformatf("result %0d ring cycles after the read's word 9 still PENDING", delay + 2));
+        pending_seen++;
+        poll_result(address, result);
+        check(result.status() == STATUS_DONE && result.data() == expected,
+              $sformatf("read before a timed result: status %0d data %h", result.status(), result.data()));
+      end
+    end
+    $display("CHECK results after a read: PENDING for %0d delays, DONE from %0d ring cycles after the read came back", pending_seen,
+             first_done);
+    check(pending_seen > 0 && first_done >= 0,
+          $sformatf("results around the end of a read: %0d PENDING, first DONE at %0d", pending_seen, first_done));
   endtask
 
   // START
