@@ -212,9 +212,10 @@ the ECO script as well.
        both databases. The plan drops the figures at 8 and derives the
        counts at 4: one grown packet in a steady stream and two from an
        empty skid before the first stall.
-     - ``test=backpressure`` (output busy and input stalled at depth 4, the
-       cycle of the first ``s_axis_tready`` drop not checked), the added
-       flops in the ECO run record
+     - ``test=backpressure`` (output busy and input stalled at depth 4, and
+       the cycle of the first ``s_axis_tready`` drop after two grown packets
+       from an empty skid and after one in a steady stream), the added flops
+       in the ECO run record
    * - P2
      - Three single-beat grown packets are taken in cycles 0 to 2, PRIMARY
        one-beat packets in 3 to 6, and a rule-6 packet X at c0 = 7, with
@@ -231,9 +232,14 @@ the ECO script as well.
        stalls now means u = c0 + 13, where the table holds. The bounds agree
        with the pipeline table (recheck in stage 8, beat on ``m_axis`` in
        stage 13, an event seen from three cycles after it is taken).
-     - ``test=punt`` (event from c0 + 3 to c0 + 7 with u = c0 + 13). No test
-       moves the recheck with stalls, so the bounds and the free window are
-       not tested.
+     - ``test=punt`` (event from c0 + 3 to c0 + 7 with u = c0 + 13), and
+       its recheck windows in the ECO and metal databases: u moved out by 1
+       to 6 cycles by ``m_axis_tready`` low before and after the recheck, by
+       grown packets ahead before it (1 to 6) and after it (1 to 5), and by
+       an adjacency read's bubble (1 cycle, before it), with a down and an up
+       event at every cycle from c0 + 4 to u - 6. Each test has 4 seen, 2d
+       free and 4 not-seen events (the bubble 8, 4 and 6), and every seen
+       and not-seen one gave the outcome its bound requires.
    * - P3
      - The ECO copied the new registers from the patched netlist, but flops
        become scan flops and join chains only in later steps of the frozen
@@ -286,8 +292,10 @@ the ECO script as well.
        reads only while no packet is in flight. Counter 4 read before counter
        2 never reads above it. With traffic stopped, counter 4 gives the
        punted packets.
-     - ``test=punt`` reads the counters after the pipeline drains. No test
-       reads them during traffic.
+     - ``test=stalls`` reads every counter during traffic with punted (in the
+       frozen database egress-down) and truncated packets, checks the
+       relations that hold across reads and the counts at rest. ``test=punt``
+       reads the counters after the pipeline drains.
    * - P7
      - Next hops 7 (the primary of D) and 300 (D's egress next hop) are down
        before a core reset. After the release the detection engine resends 7
@@ -302,8 +310,10 @@ the ECO script as well.
        the engine should resend the egress next hops first or the classifier
        hold traffic. No RTL change.
      - ``test=punt`` (primary and egress next hop resent before a packet
-       taken in the first cycle after the reset, which is punted). The late
-       resend is not tested.
+       taken in the first cycle after the reset, which is punted, and egress
+       next hops resent at c0 + 4, c0 + 5, c0 + 6 and c0 + 20 with nothing
+       stalled: punted, punted, REPAIRED unmarked, REPAIRED unmarked, with
+       counter 4 at 2)
    * - P8
      - The recheck rule stood three times in the ports document, and the
        punt encoding and the counters' meaning in both documents. P1 shows
@@ -515,8 +525,14 @@ cones are now copied whole.
      - None needed: holds because the mark is the stage-3 decision carried
        on.
      - ``test=no_repair`` (up and down events from c0 - 1 to c0 + 2, no
-       stall). No test moves the primary check with stalls, so the free
-       window is not tested.
+       stall), and its reason 2 windows: for an empty list, u moved out by 1
+       to 6 cycles by ``m_axis_tready`` low before and after the primary
+       check and by grown packets after it, by 1 to 4 by grown packets
+       before it, and by 1 by a protection read's bubble; for an invalid
+       adjacency entry, 3 cycles by each stall source before and after.
+       Events run from c0 - 1 to u - 11, with 4 seen, 2d free and 4
+       not-seen events a test (the bubble 8, 4 and 6). ``test=events`` runs
+       the same windows on a rule-6 packet in all three databases.
    * - M13
      - Reason 1 and reason 2 back to back under backpressure, with the extra
        beats of grown packets in the skid. Every skid entry carries the new
@@ -603,3 +619,83 @@ G4 by the documents.
        The late changes' patches and both ``[frozen]`` tables apply from it,
        and the README and the specification say so.
      - The two late changes made again on the new base (run R14)
+
+Where requests meet
+===================
+
+For release 1.4 every row of *Molokai-SRH ports and registers*, section
+Where requests meet, was checked for a test that reaches its rule on both
+sides. Where none did, a case was added to an existing run. Two rows keep a
+part that the ports cannot show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - requests
+     - tests
+     - what is reached on each side
+   * - a failure event and a liveness read of the same next hop in one cycle
+     - ``test=events``, ``test=punt``
+     - With nothing stalled, the primary check sees an event taken at c0
+       and not one at c0 + 1, and the recheck one at c0 + 5 and not one at
+       c0 + 6, each judged on its packet's outcome.
+   * - two failure events for one next hop
+     - ``test=events``
+     - A down and an up event in consecutive cycles swept from c0 - 2 to
+       c0 + 6, so that a recheck falls before, between and after the two
+       writes, judged by the scoreboard (counter 4 in the frozen database,
+       the mark in the late changes).
+   * - a failure event on a packet's egress next hop and its recheck
+     - ``test=punt`` (ECO and metal), ``test=events``
+     - The recheck windows with stalls from every source (finding P2), and
+       with nothing stalled c0 + 5 seen and c0 + 6 not, by counter 4 in the
+       frozen database.
+   * - a ring access and a lookup on the protection or adjacency table
+     - ``test=stalls``, ``test=tables``
+     - With a lookup every cycle each ring read costs exactly one input
+       stall, after the 32-cycle wait. With a lookup every other cycle it
+       costs none. A protection and an adjacency write and an epoch flip
+       with packets on both sides of the port rule: the last packet on the
+       old entry leaves 2 cycles before word 9 arrives and the first taken
+       after DONE uses the new entry.
+   * - a ring access to the repair table and a lookup
+     - ``test=tables``, ``test=back_to_back``
+     - Shadow writes and reads during repaired traffic, checked on both the
+       packets and the ring. That they never meet cannot be seen at the
+       ports, so nothing bounds it.
+   * - an epoch flip and the packets in flight
+     - ``test=tables``
+     - A flip with packets on both sides of the port rule, as for a table
+       write above. Every packet reads all its SIDs from one epoch.
+   * - a counter read and an increment of that counter
+     - ``test=stalls``
+     - Reads of every counter during traffic (finding P6): each value lies
+       between the scoreboard's counts at the request and at the result,
+       and every increment is counted once at rest.
+   * - a READ or WRITE while the core is in reset
+     - ``test=back_to_back``, ``test=core_reset``
+     - READ frames claimed from 6.2 ns before the fall of ``rst_n`` to
+       42.8 ns after it: ACCEPTED and then FAILED near the fall, CORE_RESET
+       from the fifth ``ring_clk`` edge. At the release the existing cases
+       reach both sides of the 4-cycle rule.
+   * - a request outstanding when the core is reset
+     - ``test=crossing``
+     - Core resets from 0 to 71 core cycles after the request's word 9
+       arrives: FAILED up to 20 cycles and DONE from 21 on, the write
+       performed at most once in either case. Open: the case in which
+       the node sees the acknowledge and the reset in one cycle cannot be
+       told apart at the ports.
+   * - a request outstanding when the ring is reset
+     - ``test=crossing``, ``test=ring_reset``
+     - Requests abandoned after they reached the core, and a WRITE cut
+       inside its frame, which reads NONE and leaves the entry as it was.
+   * - a second READ or WRITE while one is outstanding
+     - ``test=tables``, ``test=back_to_back``
+     - BUSY, then ACCEPTED once the first has finished.
+   * - a RESULT while a request is outstanding
+     - ``test=back_to_back``
+     - RESULT frames sent 0 to 24 ``ring_clk`` cycles after the READ frame
+       came back round the ring: PENDING with no data at 0 and 2, DONE with
+       the entry from 4 on. PENDING 20 cycles or more after the READ's word
+       9 fails the run, and so does a run in which neither answer occurs.
