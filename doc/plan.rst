@@ -1402,8 +1402,10 @@ The figures above that runs have since measured:
      - 487.8 Gb/s
      - R4, ``test=workload`` (``ingress_gbps``)
    * - grown packets before the first stall, no idle output at the chosen depth
-     - output busy through every burst at depth 4
-     - ``test=backpressure``
+     - output busy through every burst at depth 4; the first ``s_axis_tready``
+       drop in cycle c0 + 14 of the second grown packet from an empty skid
+       and of the first in a steady stream
+     - ``test=backpressure`` (the drop from release 1.4 on)
    * - cell area, ``SKID_DEPTH``, outline
      - 7,451.6 um2, depth 4, die 214.326 x 171.450 um
      - R1 and R2

@@ -77,13 +77,22 @@ scan, placement, the macros' clock gates, spare islands, clock tree, chains orde
 a finish stage for hold to GDS and the hand-off views of the three databases, scan chain order and spare
 list included; the full sign-off of the three; the two late changes' specifications, reviews, patches,
 layout stages and records; every case of the design reviews in doc/design_review.rst with the test or run
-that covers it.
+that covers it. Release 1.4 adds tests for the rules that none reached: the primary check's and the
+recheck's windows with stalls from every source before and after the check, the reason 2 mark with the
+primary check moved, counters read during traffic, the late resend after a core reset, the cycle of the
+first `s_axis_tready` drop, and every row of the ports document's section Where requests meet.
 
 Open, in [signoff/pending](signoff/pending) with their figures: the spares take 2.96% of the placed cells
 by count and 2.38% by area against a budget of 2%; two control mutants (104 and 105) survive and change
 nothing at the ports. Also
-open: the plan's M8 mesh over the macros was not built (doc/integration.rst says why). No test moves the
-recheck or the primary check with stalls. The spares' reach is measured to an island, not to a free spare
+open: the plan's M8 mesh over the macros was not built (doc/integration.rst says why). The liveness window
+tests move u by grown packets ahead of the primary check by 1 to 4 cycles only (one stall for each grown
+packet, and the check is in stage 3), and by grown packets after the recheck by 1 to 5; a ring bubble
+delays only the beats behind it, so it moves each check by one cycle and only from before it; the reason 2
+windows for an invalid adjacency entry run at a delay of 3 only; and no test asserts where a stall fell,
+which the free events' outcomes only show. Two rules of the ports document cannot be seen at the ports
+(a repair-table access never meets a lookup; the node sees the acknowledge and the core reset in one
+cycle). The spares' reach is measured to an island, not to a free spare
 of each master. The router's extraction reads hold up to 3.7 ps better than sign-off's, so the finish and
 metal hold stages keep 4 ps for it; the hold margins rest on one database's measurements (run R10). The
 macros' clock budget is release 1.2's measured arrivals, and the flow reaches it through offsets measured on
