@@ -190,6 +190,18 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 0
      - 9,523.6, 9,528.5 and 9,528.5 (spares included)
+   * - R16
+     - 3591a58
+     - release 1.4: tests for the liveness windows with stalls, counters in traffic, the late resend and
+       the first input stall; clean ``make signoff`` of the three with ``--release``, PASS, DEFs equal to
+       R15's
+     - 53,357, 53,394 and 53,394 (spares apart)
+     - +132.6, +132.2 and +131.4
+     - 0
+     - +7.2, +7.3 and +7.3 (FF)
+     - 0
+     - 0
+     - 9,523.6, 9,528.5 and 9,528.5 (spares included)
 
 ``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R14's
 layouts of the three configurations.
@@ -216,3 +228,4 @@ Records
    release_1_2
    r14_sram_clock_gating
    release_1_3
+   release_1_4

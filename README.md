@@ -33,8 +33,8 @@ and [doc/integration.rst](doc/integration.rst) lists the hand-off views of the t
 
 Figures are sign-off's, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and extracted parasitics unless
 noted. They come from run R14 at commit 48a2180
-([runs/r14_sram_clock_gating.rst](runs/r14_sram_clock_gating.rst)), which the release run R15 of commit
-a584e0a reproduced exactly.
+([runs/r14_sram_clock_gating.rst](runs/r14_sram_clock_gating.rst)), which the release runs R15 of commit
+a584e0a (release 1.3) and R16 of commit 3591a58 (release 1.4) reproduced exactly.
 
 | target | limit | frozen | punt ECO | metal ECO |
 |---|---|---|---|---|
@@ -61,10 +61,14 @@ The SRAM macros have typical timing views only, so every path through them is an
 
 ## Status
 
-Release 1.3 is commit a584e0a. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it gave
-SIGNOFF PASS with the release bars on the three configurations, nothing held open, and every own check
-passed on the three layouts (28 steps passed, 0 failed), with every figure but the RTL simulation's run
-time equal to R14's (run R15, [runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.2 is commit
+Release 1.4 is commit 3591a58. It adds tests for the rules of the ports document that no test reached,
+and changes neither the RTL nor the layout. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of it gave SIGNOFF PASS with the release bars on the three configurations, nothing held open, and every
+own check passed on the three layouts (28 steps passed, 0 failed). The three routed DEFs are byte for byte
+release 1.3's and the GDS files equal apart from header dates, and every sign-off figure but the bench's
+shortest run and the RTL simulation's run time equals R14's (run R16,
+[runs/release_1_4.rst](runs/release_1_4.rst), with each window test's event counts). Release 1.3 is commit
+a584e0a (run R15, [runs/release_1_3.rst](runs/release_1_3.rst)), release 1.2 is commit
 bd2b6d0 (run R13, [runs/release_1_2.rst](runs/release_1_2.rst)), release 1.1 is commit f42677d (run R11,
 [runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 is commit 92371f6 (run R9,
 [runs/release_1_0.rst](runs/release_1_0.rst)); `make signoff` from a clean checkout of any of them
@@ -121,6 +125,6 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is th
 | `make check_sram_gates`, `make check_sram_gates_fault` | the SRAM clock gate checks on the RTL (workload, stall and shift runs), and their fault on a copy with one wrapper's enable tied high |
 | `make hold_cells`, `make sram_paths`, `make scan_enable_report` | reports on the routed layout: hold cells by endpoint class, the worst paths at the SRAMs and their gates' enables, the scan enable's arrivals |
 
-`.ci/run` installs what it needs and calls `make ci`, which took 14.0 minutes on a clean clone of release
-1.3 here, both late changes' function checks and the SRAM clock gate checks included, beside the release
+`.ci/run` installs what it needs and calls `make ci`, which took 15.5 minutes on a clean clone of release
+1.4 here, both late changes' function checks and the SRAM clock gate checks included, beside the release
 run.
