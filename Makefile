@@ -98,6 +98,12 @@ include scripts/checks.mk
 # LATE CHANGE
 include eco/eco.mk
 
+# 1.2 GHZ SPEED GRADE
+# The grade is built in a copy of the project, which holds no fast/ folder of its own.
+ifneq ($(wildcard fast/fast.mk),)
+include fast/fast.mk
+endif
+
 # MODEL SELF-CHECK
 MODEL_DIR := $(BUILD)/model
 

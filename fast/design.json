@@ -1,0 +1,98 @@
+{
+  "top": "molokai",
+  "files": [
+    "build/fast/src/rtl/sram_256x32.v",
+    "build/fast/src/rtl/sram_256x64.v",
+    "build/fast/src/rtl/sram_256x128.v",
+    "build/fast/src/rtl/clock_gate.v",
+    "build/fast/src/rtl/sync_cell.v",
+    "build/fast/src/rtl/reset_sync.v",
+    "build/fast/src/rtl/ingress.v",
+    "build/fast/src/rtl/header_parser.v",
+    "build/fast/src/rtl/beat_pipeline.v",
+    "build/fast/src/rtl/lookup_pipeline.v",
+    "build/fast/src/rtl/protection_table.v",
+    "build/fast/src/rtl/liveness_vector.v",
+    "build/fast/src/rtl/repair_table.v",
+    "build/fast/src/rtl/adjacency_table.v",
+    "build/fast/src/rtl/rewrite_control.v",
+    "build/fast/src/rtl/byte_realigner.v",
+    "build/fast/src/rtl/egress_buffer.v",
+    "build/fast/src/rtl/table_access.v",
+    "build/fast/src/rtl/counters.v",
+    "build/fast/src/rtl/ring_node.v",
+    "build/fast/src/rtl/molokai.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "molokai_tb",
+    "files": [
+      "build/fast/src/model/molokai_model_pkg.sv",
+      "build/fast/src/tb/molokai_tb_pkg.sv",
+      "build/fast/src/tb/molokai_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=outcomes",
+      "+test=backpressure",
+      "+test=stalls",
+      "+test=tables",
+      "+test=events",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=crossing",
+      "+test=back_to_back",
+      "+test=punt",
+      "+test=no_repair"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/fast/src/model/molokai_model_pkg.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "build/fast/src/flow/settings.tcl",
+    "sdc": [
+      "build/fast/src/constraints/molokai.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
