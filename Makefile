@@ -118,9 +118,10 @@ model_check:
 # through placement and its own checks.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO_CHECKS ?= lock,design,bench
+CI_FAST_CHECKS ?= lock,design,bench
 
 ci:
-	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) CI_ECO_CHECKS=$(CI_ECO_CHECKS) scripts/ci.sh
+	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) CI_ECO_CHECKS=$(CI_ECO_CHECKS) CI_FAST_CHECKS=$(CI_FAST_CHECKS) scripts/ci.sh
 
 # SIGN-OFF
 # The frozen block and its two late changes from their sources to GDS and views, the sign-off command on all

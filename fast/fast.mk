@@ -46,3 +46,57 @@ fast_route: fast_sources
 # frozen-block views are asked for by their stage file.
 fast: fast_sources
 	$(call fast_make,gds route_image ../layout/views/inputs.sha)
+
+# OWN CHECKS ON THE GRADE
+# The frozen block's own checks, run by the copy's make on the grade's layout (the placed one until the routed
+# one lands), and the floorplan and scan check held to the frozen block's die, pins and macros in place of the
+# starting utilization.
+FAST_CHECK_DB ?= ../layout/final.odb
+FAST_CHECK_DEF ?= ../layout/final.def
+FAST_FROZEN_DEF ?= $(LAYOUT_DIR)/final.def
+FAST_LIMITS := signoff/molokai_fast.limits.toml
+FAST_CHECK_ARGS = CHECK_DB=$(FAST_CHECK_DB) CHECK_DEF=$(FAST_CHECK_DEF) CHECK_LIMITS=$(CURDIR)/$(FAST_LIMITS)
+# The floorplan and scan check's command, without --def, from the project's root.
+FAST_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --netlist $(FAST_DIR)/synth/$(TOP).v \
+    --settings $(FAST_SRC)/flow/settings.tcl --limits $(FAST_LIMITS) --platform $(PLATFORM_DIR) \
+    --frozen-def $(FAST_FROZEN_DEF)
+FAST_PIN_FAULT_DIR = $(FAST_DIR)/checks/pin_fault
+# The SRAM clock gate checks run the bench at the grade's core clock, as every bench run of the grade does.
+FAST_BENCH_ARGS = SRAM_GATE_PLUSARGS=+period_ns=0.833
+
+.PHONY: fast_check_floorplan fast_check_pin_fault fast_checks
+
+fast_check_floorplan: fast_sources
+	$(FAST_FLOORPLAN_CHECK) --def $(FAST_SRC)/$(FAST_CHECK_DEF)
+
+# One pin moved by one track in a copy of the grade's DEF: the check must fail on that pin alone.
+fast_check_pin_fault: fast_sources
+	python3 scripts/pin_fault.py --def $(FAST_SRC)/$(FAST_CHECK_DEF) --out $(FAST_PIN_FAULT_DIR) --pin clk -- \
+	    $(FAST_FLOORPLAN_CHECK)
+
+# fast_check_NAME runs the copy's check_NAME on the grade's layout.
+fast_check_%: fast_sources
+	$(call fast_make,check_$* $(FAST_CHECK_ARGS) $(FAST_BENCH_ARGS))
+
+fast_checks: fast_check_floorplan fast_check_pin_fault fast_check_scan_shift fast_check_scan_layout \
+    fast_check_spares_fault fast_check_four_state fast_check_vt_share fast_check_utilization fast_check_clock_tree \
+    fast_check_sram_gates fast_check_sram_gates_fault
+
+# BENCH PROBE
+# A diagnostic, not a test of the grade: the four bench runs that fail at 833 ps, on a copy of the grade's
+# sources whose bench has its stall phases and its bubble window's stream twice as long. Each run must pass,
+# which shows that they fail on the bench's lengths at the 6:1 clock ratio and not on the design. The bench
+# that sign-off runs stays as released.
+FAST_PROBE_DIR := $(FAST_DIR)/bench_probe
+FAST_PROBE_RUNS := stalls events punt no_repair
+
+.PHONY: fast_bench_probe
+fast_bench_probe: fast_sources
+	rm -rf $(FAST_PROBE_DIR) && mkdir -p $(FAST_PROBE_DIR) && cp -r $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_SRC)/model $(FAST_PROBE_DIR)/
+	patch -s -p1 --no-backup-if-mismatch -d $(FAST_PROBE_DIR) < fast/bench_probe.patch
+	for run in $(FAST_PROBE_RUNS); do \
+	    $(call simulate,molokai_tb,$(addprefix $(FAST_PROBE_DIR)/,$(SRAM_GATE_BENCH) $(RTL_FILES)) $(SRAM_GATE_MODELS) \
+	        +test=$$run +period_ns=0.833,$(FAST_PROBE_DIR)/$$run.log); \
+	    grep -E '^(BENCH|ERROR)|ring reads|held by the bubble' $(FAST_PROBE_DIR)/$$run.log | head -12; \
+	    grep -q '^BENCH PASS' $(FAST_PROBE_DIR)/$$run.log || exit 1; \
+	done

@@ -146,8 +146,11 @@ def read_def(path):
         layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
         direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        orient = re.search(r"\+ (?:PLACED|FIXED|COVER) \( -?\d+ -?\d+ \) (\w+)", statement)
         design["pins"][name] = {
             "layer": layer.group(1) if layer else None,
+            "shape": tuple(int(n) for n in layer.groups()[1:]) if layer else None,
+            "orient": orient.group(1) if orient else None,
             "x": int(place.group(2)) if place else None,
             "y": int(place.group(3)) if place else None,
             "direction": direction.group(1) if direction else None,
@@ -242,6 +245,9 @@ def main():
                         help="most flops by which the chains of one clock may differ")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--frozen-def",
+                        help="layout whose die, pins and macros this one must keep, as a later grade in the same "
+                             "slot does; the starting utilization is then reported, not held to its target")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -297,9 +303,13 @@ def main():
     if cells == 0:
         raise SystemExit("check_floorplan: no cells read from the netlist")
     utilization = (cell_area + macro_area) / core_area
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization: ({cell_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2 = {100 * utilization:.2f} %"
-                 f" from the synthesized netlist")
+    if args.frozen_def:
+        print(f"INFO utilization: ({cell_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2 = {100 * utilization:.2f} %"
+              f" from the synthesized netlist, in the frozen die")
+    else:
+        report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"utilization: ({cell_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2 = {100 * utilization:.2f} %"
+                     f" from the synthesized netlist")
     # Fill cells of a routed DEF are left out, so the figure compares with the placed one.
     def area_of(cell):
         width, height = masters[cell["master"]]["size"]
@@ -438,6 +448,36 @@ def main():
     supply_layers = {pin["layer"] for pin in pins.values() if pin["special"]}
     report.check(supply_layers == {limits["routing"]["top_supply_layer"]},
                  f"pins: supply pins on {sorted(supply_layers)}")
+
+    # THE FROZEN SLOT
+    # Die, core, every pin (name, direction, layer, shape, place and orientation, so sizes and order too) and
+    # every macro's place and orientation as the frozen layout has them.
+    if args.frozen_def:
+        frozen = read_def(args.frozen_def)
+        report.check(design["die"] == frozen["die"] and (core_lx, core_ly) == (min(x for _, x, _ in frozen["rows"]),
+                     min(y for _, _, y in frozen["rows"])),
+                     f"frozen slot: die {design['die']} and core origin as in {args.frozen_def}")
+        keys = ("direction", "layer", "shape", "x", "y", "orient", "special")
+        changed = []
+        for name in sorted(set(pins) | set(frozen["pins"])):
+            mine, theirs = pins.get(name), frozen["pins"].get(name)
+            if mine is None or theirs is None:
+                changed.append(f"pin {name}: {'missing here' if mine is None else 'not in the frozen layout'}")
+            else:
+                differ = [key for key in keys if mine[key] != theirs[key]]
+                if differ:
+                    changed.append(f"pin {name}: " + ", ".join(f"{key} {mine[key]} (frozen {theirs[key]})"
+                                                              for key in differ))
+        for line in changed[:10]:
+            report.check(False, line)
+        report.check(not changed, f"frozen slot: {len(pins)} pins as the frozen layout has them, {len(changed)} differ")
+        frozen_macros = {name: c for name, c in frozen["components"].items() if c["master"] in MACRO_COUNTS}
+        moved = sorted(name for name in set(macros) | set(frozen_macros)
+                       if name not in macros or name not in frozen_macros
+                       or (macros[name]["x"], macros[name]["y"], macros[name]["orient"])
+                       != (frozen_macros[name]["x"], frozen_macros[name]["y"], frozen_macros[name]["orient"]))
+        report.check(not moved, f"frozen slot: {len(macros)} macros where the frozen layout has them"
+                     + (f", not {plain(moved[0])}" if moved else ""))
 
     # SCAN CHAINS
     pin_nets = {}

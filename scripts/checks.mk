@@ -83,6 +83,8 @@ SRAM_GATE_DIR = $(CHECKS_DIR)/sram_gates
 SRAM_GATE_BENCH := model/molokai_model_pkg.sv tb/molokai_tb_pkg.sv tb/molokai_tb.sv
 SRAM_GATE_MODELS := $(MACRO_MODELS) tb/macros/icg_cell.v
 SRAM_GATE_STALL_IDLE := u_repair.u_repair_epoch0,u_repair.ring_rdata_hold
+# Plusargs added to every run, such as the bench's core clock period for a faster grade.
+SRAM_GATE_PLUSARGS ?=
 
 # $(call sram_gate_run,LOG,TOP,FILES)
 sram_gate_run = $(call simulate,$(2),scripts/sram_gate_checks.sv $(3),$(1)); status=$$?; \
@@ -92,13 +94,13 @@ sram_gate_run = $(call simulate,$(2),scripts/sram_gate_checks.sv $(3),$(1)); sta
 check_sram_gates:
 	@mkdir -p $(SRAM_GATE_DIR)
 	$(call sram_gate_run,$(SRAM_GATE_DIR)/workload.log,molokai_tb,$(SRAM_GATE_BENCH) $(RTL_FILES) \
-	    $(SRAM_GATE_MODELS) +test=workload)
+	    $(SRAM_GATE_MODELS) +test=workload $(SRAM_GATE_PLUSARGS))
 	grep -q '^BENCH PASS' $(SRAM_GATE_DIR)/workload.log && grep -q '^SRAM GATES PASS' $(SRAM_GATE_DIR)/workload.log
 	$(call sram_gate_run,$(SRAM_GATE_DIR)/stalls.log,molokai_tb,$(SRAM_GATE_BENCH) $(RTL_FILES) \
-	    $(SRAM_GATE_MODELS) +test=stalls +sram_gate_idle=$(SRAM_GATE_STALL_IDLE))
+	    $(SRAM_GATE_MODELS) +test=stalls +sram_gate_idle=$(SRAM_GATE_STALL_IDLE) $(SRAM_GATE_PLUSARGS))
 	grep -q '^BENCH PASS' $(SRAM_GATE_DIR)/stalls.log && grep -q '^SRAM GATES PASS' $(SRAM_GATE_DIR)/stalls.log
 	$(call sram_gate_run,$(SRAM_GATE_DIR)/shift.log,sram_gate_shift_tb,scripts/sram_gate_shift_tb.sv $(RTL_FILES) \
-	    $(SRAM_GATE_MODELS) +test=shift +sram_gate_shift)
+	    $(SRAM_GATE_MODELS) +test=shift +sram_gate_shift $(SRAM_GATE_PLUSARGS))
 	grep -q '^SRAM GATES PASS' $(SRAM_GATE_DIR)/shift.log
 
 # SRAM CLOCK GATE FAULT
@@ -112,7 +114,7 @@ check_sram_gates_fault:
 	cp -r rtl $(SRAM_GATE_FAULT_DIR)/rtl
 	patch -s -p1 -d $(SRAM_GATE_FAULT_DIR) < scripts/sram_gate_fault.patch
 	! ($(call sram_gate_run,$(SRAM_GATE_FAULT_DIR)/workload.log,molokai_tb,$(SRAM_GATE_BENCH) \
-	    $(addprefix $(SRAM_GATE_FAULT_DIR)/,$(RTL_FILES)) $(SRAM_GATE_MODELS) +test=workload))
+	    $(addprefix $(SRAM_GATE_FAULT_DIR)/,$(RTL_FILES)) $(SRAM_GATE_MODELS) +test=workload $(SRAM_GATE_PLUSARGS)))
 	grep -q '^SRAM GATES FAIL' $(SRAM_GATE_FAULT_DIR)/workload.log
 	grep -o 'gated macro clock of [^:]*' $(SRAM_GATE_FAULT_DIR)/workload.log | sed 's/.* of //' | sort -u \
 	    > $(SRAM_GATE_FAULT_DIR)/wrappers.txt

@@ -15,6 +15,11 @@ signoff_step() {
 
 mkdir -p build/ci
 
+# 1.2 GHZ GRADE
+# Its own steps run in the background beside the frozen block's and are joined at the end.
+scripts/ci_fast.sh > build/ci/fast.log 2>&1 &
+fast_pid=$!
+
 # FUNCTION
 step function signoff_step build/ci/function.log run signoff/molokai.toml --only "$CI_FUNCTION_CHECKS" --out build/ci/function -j 8
 
@@ -47,5 +52,18 @@ step floorplan make --no-print-directory check_floorplan
 step spares_fault make --no-print-directory check_spares_fault CHECK_DEF=build/layout/5_place.def CHECKS_DIR=build/ci/checks
 step equivalence make --no-print-directory equivalence_placed
 step early signoff_step build/ci/early.log run signoff/molokai.toml --early build/layout/5_place.def --out build/ci/early -j 8
+
+# 1.2 GHZ GRADE, JOINED
+fast_steps() {
+    wait "$fast_pid"
+    local status=$?
+    cat build/ci/fast.log
+    return $status
+}
+step fast_grade fast_steps
+# Its placed layout keeps the frozen block's placed die, pins and macros, and the check fails on a moved pin.
+fast_placed="FAST_CHECK_DEF=../layout/5_place.def FAST_FROZEN_DEF=build/layout/5_place.def"
+step fast_floorplan make --no-print-directory fast_check_floorplan $fast_placed
+step fast_pin_fault make --no-print-directory fast_check_pin_fault $fast_placed FAST_PIN_FAULT_DIR=build/ci/pin_fault
 
 summary ci

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds the frozen block and its two late changes to GDS with their views, runs the whole sign-off on all
-# three and the project's own checks on the three layouts, and ends with one count line.
+# Rebuilds the frozen block, its two late changes and the 1.2 GHz grade to GDS with their views, runs the whole
+# sign-off on all four and the project's own checks on the four layouts, and ends with one count line.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,6 +24,7 @@ step layout make --no-print-directory gds route_image
 step eco make --no-print-directory eco
 step metal_eco make --no-print-directory metal_eco
 step views make --no-print-directory views
+step fast make --no-print-directory fast
 
 # SIGN-OFF
 # One configuration at a time, since each run takes most of the memory.
@@ -35,6 +36,7 @@ signoff_run() {
 step signoff signoff_run molokai
 step eco_signoff signoff_run molokai_eco
 step metal_signoff signoff_run molokai_metal_eco
+step fast_signoff signoff_run molokai_fast
 
 # OWN CHECKS ON BOTH LAYOUTS
 step scan_shift make --no-print-directory check_scan_shift $frozen
@@ -60,5 +62,19 @@ step metal_four_state make --no-print-directory check_four_state $metal SYNTH_NE
 step metal_vt_share make --no-print-directory check_vt_share $metal
 step metal_utilization make --no-print-directory check_utilization $metal
 step metal_clock_tree make --no-print-directory check_clock_tree $metal
+
+# The grade's own checks run in its copy of the project, on its routed layout; its floorplan and scan check
+# holds it to the frozen block's routed die, pins and macros, and is seen to fail on a moved pin.
+step fast_floorplan make --no-print-directory fast_check_floorplan
+step fast_pin_fault make --no-print-directory fast_check_pin_fault
+step fast_scan_shift make --no-print-directory fast_check_scan_shift
+step fast_scan_layout make --no-print-directory fast_check_scan_layout
+step fast_spares_fault make --no-print-directory fast_check_spares_fault
+step fast_four_state make --no-print-directory fast_check_four_state
+step fast_vt_share make --no-print-directory fast_check_vt_share
+step fast_utilization make --no-print-directory fast_check_utilization
+step fast_clock_tree make --no-print-directory fast_check_clock_tree
+step fast_sram_gates make --no-print-directory fast_check_sram_gates
+step fast_sram_gates_fault make --no-print-directory fast_check_sram_gates_fault
 
 summary signoff
