@@ -115,7 +115,8 @@ model_check:
 
 # CONTINUOUS INTEGRATION
 # The sign-off checks that need only the sources (coverage and mutants from RTL freeze on), then the flow
-# through placement and its own checks.
+# through placement and its own checks; the 1.2 GHz grade's function checks, placement, placed equivalence and
+# early sign-off run beside them, and its floorplan check at the end.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO_CHECKS ?= lock,design,bench
 CI_FAST_CHECKS ?= lock,design,bench
@@ -124,9 +125,9 @@ ci:
 	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) CI_ECO_CHECKS=$(CI_ECO_CHECKS) CI_FAST_CHECKS=$(CI_FAST_CHECKS) scripts/ci.sh
 
 # SIGN-OFF
-# The frozen block and its two late changes from their sources to GDS and views, the sign-off command on all
-# three and the project's own checks on the three layouts. Only SIGNOFF PASS on all three with every own check
-# passing signs the block off.
+# The frozen block, its two late changes and the 1.2 GHz grade from their sources to GDS and views, the
+# sign-off command on all four and the project's own checks on the four layouts. Only SIGNOFF PASS on each
+# with every own check passing signs that database off.
 SIGNOFF_ARGS ?=
 
 signoff:

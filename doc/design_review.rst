@@ -699,3 +699,115 @@ part that the ports cannot show.
        came back round the ring: PENDING with no data at 0 and 2, DONE with
        the entry from 4 on. PENDING 20 cycles or more after the READ's word
        9 fails the run, and so does a run in which neither answer occurs.
+
+1.2 GHz speed grade
+===================
+
+The plan's release 1.5 section (*Molokai-SRH specification*, section 1.2 GHz
+speed grade) was reviewed from the requirements and the whole plan, with the
+grade's draft limits. The limits were found to say what the plan said, and
+the plan's budgets, power scaling and path slacks at 833 ps were recomputed
+and hold. The faults were in the plan's premises. F1 to F5 are fixed in the
+grade's configuration, constraints and flow; F6 to F9 in the documents. The
+runs that cover them are R17 to R19 (*R17 to R19: the 1.2 GHz speed grade*) and the
+release 1.5 run. The bench runs named here pass at 833 ps except the four
+that the grade's record lists, which fail on the bench's own lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The grade runs the metal bench at its default 1 ns clock, so the
+       workload's toggles per nanosecond are 1.0 GHz rates. A grade whose
+       logic and tree draw 40 mW at 1.2 GHz would be reported at 31.8 + 40 /
+       1.2 = 65.1 mW and pass a 70 mW goal that it misses at 71.8 mW. IR
+       drop would be understated the same way.
+     - serious
+     - Every bench run of the grade is at 833 ps: the grade's design file
+       gives sign-off ``clk`` at 0.833 ns, which reaches the bench as its
+       ``period_ns`` plusarg, with ``ring_clk`` at 5 ns. The project's SRAM
+       gate checks on the grade run at 833 ps too.
+     - Sign-off's power (61.8 mW) and IR drop (0.82%) on the 833 ps
+       workload, ``period_ns`` 0.833 in its report (run R19)
+   * - F2
+     - Port budgets as 40, 45 and 55% of 833 ps would hand 67, 75 and 92 ps
+       to neighbours whose clock-to-output and abutment wire do not shrink;
+       ``m_axis_tready`` would pass sign-off at 375 ps and fail at
+       integration.
+     - serious
+     - The grade keeps 400, 450 and 550 ps. The failure events' port
+       registers are placed beside the north pins. The late select planned
+       for ``m_axis_tready`` was not needed: the path meets at 833 ps once
+       synthesis and placement work at that period.
+     - Sign-off's port budgets at 833 ps with the locked picosecond limits:
+       ``m_axis_tready`` +42.6 ps, ``fail_index`` +80.6 ps (run R19; R18
+       shows ``fail_up`` at -5.7 ps with its register 66 um from its pin)
+   * - F3
+     - At 1 ns against 5 ns every reset-length case and every case in each
+       cycle of a transfer runs at 5:1. A length counted in core cycles
+       covers a sixth less ring time at 833 ps, and a pulse that a ring edge
+       always samples at 1.0 GHz could fall between two ring edges.
+     - serious
+     - The bench runs at 833 ps (F1), and the specification rechecks each
+       reset's minimum and each crossing rule at 833 ps against the 5 ns
+       ring clock: the minimums stay 20 ns (24 core cycles), and no pulse
+       crosses, since every crossing signal is a level held until the other
+       side answers.
+     - ``test=core_reset``, ``test=ring_reset`` and ``test=crossing`` at
+       833 ps (runs R17 to R19); the four runs that fail at 6:1 do so on
+       lengths of the bench's, shown by ``make fast_bench_probe``
+   * - F4
+     - An east pin moved one track no longer meets the traffic manager's
+       pin, and a floorplan check that holds pin sides only would pass it.
+     - medium
+     - Pins keep positions, layers, sizes and order exactly; the floorplan
+       script takes the die's size from the frozen outline before placing
+       them. Only macros may move, with a report as the reason, and none
+       did.
+     - Sign-off's ``[frozen]`` table (ports, pins, pin order, outline)
+       against the frozen routed layout, which failed in R17 on ``clk`` and
+       ``rst_n`` 0.144 um off and passed in R19; the floorplan check's
+       comparison of die, core, pins and macros with the frozen DEF, and its
+       fault, ``make fast_check_pin_fault``, with ``clk`` moved one track
+   * - F5
+     - Editing the frozen SDC and scripts to take the period would break the
+       frozen rule, and a byte comparison afterwards trips on GDS header
+       dates.
+     - medium
+     - The frozen sources, constraints and scripts stay as they are. The
+       grade is a copy of the project with patches of its own (``fast/``).
+       The 1.0 GHz routed DEFs are compared byte for byte and the GDS record
+       by record apart from the header dates.
+     - The release 1.5 record's comparison of the three 1.0 GHz databases
+       with release 1.4's
+   * - F6
+     - Routed utilization at 11,000 um2 of cells is 63.8%, not 63%.
+     - minor
+     - The plan says 63.8%; the grade's floorplan check holds die, pins and
+       macros and reports the utilization instead of holding it to 54%.
+     - The floorplan check on the grade (54.13% starting, 59.84% routed,
+       run R19)
+   * - F7
+     - The port registers' window narrows with the period (41.7 ps at
+       833 ps).
+     - minor
+     - The released spread of 25.9 ps is measured again on the grade.
+     - Sign-off's port skew on the grade, 29.4 ps (run R19)
+   * - F8
+     - "A counter read returns what it returns at 1.0 GHz" holds only at the
+       same clock ratio.
+     - minor
+     - The plan and the ports document say that the core side behaves cycle
+       for cycle as before and a ring access lands on another core cycle.
+     - The documents
+   * - F9
+     - The outline comment of the limits described the 1.0 GHz block.
+     - minor
+     - It names the frozen block's die.
+     - The locked limits

@@ -64,6 +64,22 @@ again). The SRAM macros
 are the kit's fakeram models. Their LEF and Liberty come from the platform, and their layout is a black
 box, so the chip's own SRAM views must replace them at the top.
 
+The 1.2 GHz grade
+-----------------
+
+The grade ``molokai_fast`` is a fourth database with the metal database's function, laid out afresh at
+833 ps: ``make fast`` builds it and its views in ``build/fast/layout/``, with the same file names as the
+table above (``final.gds``, ``final.odb`` and ``final.def``, and under ``views/`` the netlist with scan,
+the abstract, the timing views and parasitics at the slow and fast corners, the SDC of each mode, the scan
+chain order and the spare list). Its die, core, pins (name, layer, shape, place and order) and macros are
+the frozen block's, as sign-off's ``[frozen]`` table and the floorplan check compare them, so the top
+places either block in the same slot with the same abstract outline and pins. Its cells, nets, clock tree
+and chain order are its own, and of its 93 spare islands 92 stand where the frozen block's do and one
+(``spare_01_02``) a little apart, so its chain order file, spare list and timing views must be taken from
+its folder. Its SDC is ``build/fast/src/constraints/molokai.sdc``: the frozen one
+with ``clk`` at 833 ps and every crossing bounded to 833 ps. Its 15 chains on ``clk`` have 1,089 or 1,090
+flops, chain 15 has 209, and all 1,581 spares are free.
+
 Clocks
 ------
 
@@ -74,8 +90,8 @@ Clocks
   README's results table.
 - Port budgets count from the mean clock arrival at the block's registers. A neighbour that times its
   side against the clock pin must add the block's insertion delay.
-- The two clocks are asynchronous. Every path between them is bounded to 1 ns and has no hold check. The
-  top must not add a timing relation between them.
+- The two clocks are asynchronous. Every path between them is bounded to 1 ns (833 ps in the 1.2 GHz
+  grade) and has no hold check. The top must not add a timing relation between them.
 - Each SRAM macro's clock pin is driven by a clock gate of its own (``u_gate.u_icg`` inside each SRAM
   wrapper), enabled by exactly the macro's chip enable and opened by ``scan_en``. The macro's clock
   therefore runs only in the cycles in which it is read or written, and in every cycle of scan shift.

@@ -13,6 +13,21 @@ The top module has one parameter, ``SKID_DEPTH`` (output skid entries, 4 to
 12, default 4). The frozen, the ECO and the metal database are all built at
 the default.
 
+The 1.2 GHz grade
+-----------------
+
+The grade ``molokai_fast`` has the metal database's function, ports, pins
+and registers, and this document holds for it as for that database. For an
+integrator only the core clock differs: ``clk`` runs at 833 ps in the
+functional mode, with the same port budgets in picoseconds (section Timing)
+and the same clocks and budgets in ``shift``. Everything counted in ``clk``
+cycles stays as written, the 13-cycle latency included, so each such time is
+a sixth shorter in nanoseconds. ``ring_clk`` keeps its 5 ns, and everything
+counted in ring cycles stays too. A ring request reaches the core and is
+answered in the same number of core cycles, which are fewer ring cycles, so a
+counter read over the ring lands on a different core cycle than at 1.0 GHz.
+The reset minimums stay 20 ns on either pin (24 ``clk`` cycles at 833 ps).
+
 Ports
 =====
 

@@ -1383,6 +1383,167 @@ The used spares lie on the stages that they extend, on 19 of the 93 islands
      - 10_06, 10_07, 11_07, 11_08, 11_09, 12_09, beside the skid's occupancy
        registers and the east pins
 
+1.2 GHz speed grade
+===================
+
+Release 1.5 adds a faster grade of the released function: ``molokai_fast``,
+the frozen base with the punt and the no-repair changes, synthesized and laid
+out afresh at 833 ps (1.2 GHz) in the frozen block's die and pin slot, so
+that the DPU floorplan takes either block. The three 1.0 GHz databases stay as
+released. The grade's sources are a copy of the project with the late
+changes' patches and the grade's own applied (``fast/``), and it is built in
+``build/fast/`` and signed off with ``signoff/molokai_fast.toml``. Its runs
+are R17 to R19.
+
+Function
+--------
+
+At every port the grade behaves cycle for cycle as the metal configuration,
+whose RTL it is, and its latency stays 13 cycles. No RTL timing fix was made:
+the plan allowed one only where a placed or routed path report at 833 ps
+showed the need, and none did. The ``m_axis_tready`` paths, which miss by
+34.4 ps when the released 1.0 GHz layout is timed at 833 ps, meet with
++42.6 ps once synthesis and placement work at 833 ps (run R19); the late
+select planned for them was not needed. The liveness read and primary/backup
+choice stay in one cycle (+93.3 ps).
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - clock
+     - period
+     - notes
+   * - ``clk``
+     - 0.833 ns
+     - core, setup uncertainty 30 ps, hold 8 ps
+   * - ``ring_clk``
+     - 5.000 ns
+     - ring, asynchronous to ``clk``, unchanged
+   * - both in ``shift``
+     - 10 ns
+     - unchanged
+
+The grade's SDC is the frozen one with two lines changed (``fast/sdc.patch``):
+the functional period, and the bound on every crossing path and asynchronous
+input, which stays one core period, 833 ps. Every exception keeps its comment
+and reason, and no exception was added.
+
+The port budgets stay the requirements' picosecond figures, since the
+neighbours' clock-to-output and the abutment wire do not shrink with the
+period. Each leaves the rest of the period inside the block, less the 30 ps
+of setup uncertainty and the register's setup time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - budget outside
+     - inside at 1.0 GHz
+     - inside at 1.2 GHz
+   * - packet in, ``s_axis_*``
+     - 400 ps
+     - 570 ps
+     - 403 ps
+   * - packet out, ``m_axis_*``
+     - 450 ps
+     - 520 ps
+     - 353 ps
+   * - failure events, ``fail_*``
+     - 550 ps
+     - 420 ps
+     - 253 ps
+   * - ring, ``ring_*``
+     - 2.0 ns
+     - 2.85 ns
+     - 2.85 ns (ring clock unchanged)
+   * - every port in ``shift``
+     - 2.0 ns
+     - 7.97 ns on ``clk``, 7.85 ns on ``ring_clk``
+     - the same (both clocks at 10 ns)
+
+With 253 ps inside, the failure events' port registers (``u_liveness``'s
+``port_valid``, ``port_index`` and ``port_up``) are placed beside the north
+pins, in the second row below them (``fast/port_registers.patch``): where
+placement left them beside the liveness vector, 66 um away, the wire and the
+hold padding that the fast corner needs took 213 ps at SS (run R18). The
+transport registers behind them keep a whole cycle for that wire.
+
+Resets and crossings at 833 ps
+------------------------------
+
+The ring clock keeps its 5 ns, so the ratio of the clocks goes from 5:1 to
+6:1. Each minimum and crossing rule of sections Register ring and crossing
+and Resets and their lengths, checked again:
+
+* core reset: the minimum stays four ``ring_clk`` periods, 20 ns, which is
+  24 ``clk`` cycles at 833 ps (20 at 1.0 GHz). ``core_in_reset`` lasts as
+  long as ``rst_n`` is low, within one ``clk`` cycle, so at least three ring
+  edges still sample it; the core clears in one cycle of reset, so 24 cycles
+  are more than it needs.
+* ring reset: the minimum stays four ``ring_clk`` cycles, 20 ns. It holds
+  ``req`` low for at least 15 ns, which is 18 core cycles at 833 ps (15 at
+  1.0 GHz), so the core still sees ``req`` fall. An abandoned request's core
+  access ends within 44 core cycles, now 36.7 ns, and its acknowledge is
+  visible to the ring side within a further 15 ns, 51.7 ns in all, against
+  the 65 ns before the first new ``req``: 13.3 ns to spare (6 ns at
+  1.0 GHz).
+* the four-phase handshake: every signal that crosses is a level held until
+  the other side has answered (``req`` until the acknowledge, ``ack`` until
+  ``req`` falls, ``core_in_reset`` for the whole reset), and the payload and
+  reply are held while they are sampled. No pulse crosses, so no signal can
+  fall between two edges of the slower ring clock at any ratio.
+* the ring's limit of 20 ``ring_clk`` cycles for a request: the longest core
+  access is still 44 core cycles (3 in the synchronizer, 38 waiting for a
+  free cycle, 3 to reply), which is 36.7 ns, under 7.4 ring cycles, so a
+  request ends about 14 ring cycles after its last word (16 at 1.0 GHz).
+* counter and table reads over the ring return the same values as before
+  only at the same clock ratio: the core side behaves cycle for cycle as
+  before, but a ring access lands on a different core cycle.
+
+Every bench run of the grade is at 833 ps with the ring clock at 5 ns
+(``fast/design.json`` gives sign-off the period), so the workload's
+activity, the reset lengths and the 6:1 ratio are the grade's. The reset and
+crossing runs (``test=core_reset``, ``ring_reset`` and ``crossing``) pass at
+833 ps. Four runs fail on lengths that the released bench counts in core
+cycles, not on the design: ``test=stalls`` asks for four ring reads in a
+135-cycle stall phase, which at 833 ps lasts 112 ns and holds two, and one
+window each in ``test=events``, ``punt`` and ``no_repair`` sends 100 packets
+that end before a ring read's bubble, which now comes some 103 cycles after
+the stream starts. With those lengths doubled in a copy of the bench all four
+pass at 833 ps (``make fast_bench_probe``, run R19). The released bench stays
+as it is, so the four runs and the checks that need them stay open.
+
+Floorplan
+---------
+
+The die, core, pins and macros are the frozen block's: the floorplan script
+takes the die's size from the frozen outline before it places the pins
+(``fast/floorplan.patch``; with the size computed from the grade's larger
+netlist, ``clk`` and ``rst_n`` came 0.144 um east, run R17). No macro was
+moved, since no path or congestion report gave a reason. The power grid and
+the 93 spare islands (1,581 cells, all free) come from the frozen block's
+scripts. Sign-off's ``[frozen]`` table holds ports, pins, pin order and
+outline to the frozen block's routed layout, and the floorplan and scan check
+holds die, core, every pin and every macro to it and reports the utilization
+in place of the starting 54%.
+
+Power and area
+--------------
+
+At 1.0 GHz 31.8 of the 57.7 mW on the workload are the macros' fixed
+estimates and leakage, which do not scale with the clock, and 25.9 mW scale
+with it, so about 63 mW at 1.2 GHz before any upsizing. The grade draws
+61.8 mW at SS on the 833 ps workload (run R19): macros 31.8, sequential
+19.5, clock network 6.3 and combinational 4.2 mW, against a goal of 70. The
+design cells take 9,335.0 um2 (9,302.6 at 1.0 GHz) against the plan's 11,000,
+59.84% of the core routed (59.75% at 1.0 GHz) and 60.36% in sign-off's count
+with the spares, where the plan allowed about 63.8%.
+
 Figures and their runs
 ======================
 

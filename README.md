@@ -21,37 +21,49 @@ a clock gate enabled by exactly the macro's chip enable. The release 1.3 commit 
   the punt change's routed database from the spares, with no cell added, removed, moved or resized, in
   `build/metal_eco/layout/`.
 
-The frozen sources stay as they are, and `make` applies the patches in `eco/` to copies of them.
+Release 1.5 adds a fourth database, `molokai_fast`: the metal configuration's function synthesized and laid
+out afresh at 1.2 GHz (833 ps) in the frozen block's die, pins and macro places, so that the DPU floorplan
+takes either block, in `build/fast/layout/`. The ring clock stays at 200 MHz.
+
+The frozen sources stay as they are, and `make` applies the patches in `eco/` to copies of them. The
+grade is built by the project's own make in a copy of the project under `build/fast/src`, with the late
+changes' patches and the grade's own in `fast/` (the SDC's period and crossing bound, pins placed from the
+frozen die, the failure events' port registers beside their pins).
 
 ![Routed layout: the packet band above, the SRAM strip along the south edge](doc/images/molokai_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), what the ports and registers show is
 [doc/interface.rst](doc/interface.rst), the reviews are in [doc/design_review.rst](doc/design_review.rst),
-and [doc/integration.rst](doc/integration.rst) lists the hand-off views of the three databases.
+and [doc/integration.rst](doc/integration.rst) lists the hand-off views of the four databases.
 
 ## Targets and results
 
 Figures are sign-off's, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and extracted parasitics unless
 noted. They come from run R14 at commit 48a2180
 ([runs/r14_sram_clock_gating.rst](runs/r14_sram_clock_gating.rst)), which the release runs R15 of commit
-a584e0a (release 1.3) and R16 of commit 3591a58 (release 1.4) reproduced exactly.
+a584e0a (release 1.3) and R16 of commit 3591a58 (release 1.4) reproduced exactly. The 1.2 GHz grade's
+column comes from run R19 at commit b21fced, recorded with `--record`
+([runs/r17_fast_grade.rst](runs/r17_fast_grade.rst)); its clock and every bench run are at 833 ps, and
+its rate in Gb/s is 1.2 times the bench's bits-per-cycle figure.
 
-| target | limit | frozen | punt ECO | metal ECO |
-|---|---|---|---|---|
-| power | at most 62 mW on the workload at SS | 57.7 mW (97.9 mW in 1.2); the macros' share is an estimate of the kit's model | 57.8 mW | 57.8 mW |
-| core clock, setup | 1.0 GHz, at least +80 ps kept | +132.6 ps (func); +688.6 ps in shift | +132.2 ps (func); +688.6 ps in shift | +131.4 ps (func); +688.6 ps in shift |
-| hold, 8 ps uncertainty | at least +5 ps at FF | +23.3 ps (SS), +7.2 ps (FF), both modes | +23.3 ps (SS), +7.3 ps (FF) | +24.7 ps (SS), +7.3 ps (FF) |
-| clock insertion, skew | at most 350 ps at every sink, 80 ps | 219.4 ps mean, skew 36.9 ps, port skew 25.9 ps; latest pin 263.4 ps, skew 42.5 ps with the SRAM pins (own check) | 219.4 ps, skew 36.9 ps, port skew 26.0 ps; latest pin 263.6 ps | 219.5 ps, skew 36.5 ps, port skew 26.1 ps; latest pin 263.7 ps |
-| SRAM clock arrival | within 10 ps of release 1.2's at every macro pin | -6.4 to +7.3 ps (own check) | the same | the same |
-| port budgets | in 400, out 450, events 550, ring 2,000 ps; 2,000 ps in shift | met (sdc, slack and clocks checks) | met | met |
-| SLVT share | at most 28% of cells | 0.54% (own check) | met | met |
-| outline | 1.25:1 at 54%, fixed at RTL freeze | 214.326 x 171.450 um die (36,746 um2), 59.75% routed with the spares | same outline, 59.77% | same outline and cells, 59.77% |
-| spare cells | at most 2% of placed cells, no site over 20 um from an island | 93 islands, 1,581 cells, 221.0 um2: 2.96% of the design cells, 2.38% of their area (missed); farthest site 18.9 um | all 1,581 free | 58 used, 1,523 free |
-| static IR drop | 2% per rail | 0.59% at SS | 0.59% | 0.59% |
-| routing, DRC, LVS | clean, signals on M1 to M7, power on M8 and M9 | 0 router and 0 DRC violations, LVS clean, signals on M2 to M7 | clean | clean |
-| ingress throughput, first beat latency | at least 400 Gb/s, at most 16 cycles | 487.8 Gb/s, 13 cycles | 487.6 Gb/s, 13 cycles | 487.6 Gb/s, 13 cycles |
-| placed cells | about 50,000 (first estimate), planned at about 53,400 with the skid at its smallest depth | 53,357 with the spares apart: 46,030 synthesized, 49,935 placed before the tree, 1,872 hold cells | 53,394: 39 added, 2 removed | 53,394 and 58 used spares |
-| ECO size | punt: at most 54 cells added and 162 nets rerouted; metal: no cell added, at most 228 nets rerouted | not applicable | 39 added, 2 removed, 0 moved or resized, 76 nets rerouted | 0 added, removed, moved or resized; 58 spares used, 129 nets rerouted |
+| target | limit | frozen | punt ECO | metal ECO | 1.2 GHz grade |
+|---|---|---|---|---|---|
+| power | at most 62 mW on the workload at SS (70 mW for the grade at 833 ps) | 57.7 mW (97.9 mW in 1.2); the macros' share is an estimate of the kit's model | 57.8 mW | 57.8 mW | 61.8 mW on the 833 ps workload (goal at most 70 mW) |
+| core clock, setup | 1.0 GHz, at least +80 ps kept; the grade at 1.2 GHz | +132.6 ps (func); +688.6 ps in shift | +132.2 ps (func); +688.6 ps in shift | +131.4 ps (func); +688.6 ps in shift | 1.2 GHz: +42.6 ps (func); +545.3 ps in shift |
+| hold, 8 ps uncertainty | at least +5 ps at FF | +23.3 ps (SS), +7.2 ps (FF), both modes | +23.3 ps (SS), +7.3 ps (FF) | +24.7 ps (SS), +7.3 ps (FF) | +26.3 ps (SS), +6.8 ps (FF), both modes |
+| clock insertion, skew | at most 350 ps at every sink, 80 ps | 219.4 ps mean, skew 36.9 ps, port skew 25.9 ps; latest pin 263.4 ps, skew 42.5 ps with the SRAM pins (own check) | 219.4 ps, skew 36.9 ps, port skew 26.0 ps; latest pin 263.6 ps | 219.5 ps, skew 36.5 ps, port skew 26.1 ps; latest pin 263.7 ps | 213.9 ps mean, skew 37.6 ps, port skew 29.4 ps (window 41.7 ps); latest pin 261.1 ps, skew 40.1 ps with the SRAM pins (own check) |
+| SRAM clock arrival | within 10 ps of release 1.2's at every macro pin | -6.4 to +7.3 ps (own check) | the same | the same | not a target of the grade; 221.0 to 249.2 ps at the macro pins |
+| port budgets | in 400, out 450, events 550, ring 2,000 ps; 2,000 ps in shift | met (sdc, slack and clocks checks) | met | met | met at 833 ps with the same picosecond budgets |
+| SLVT share | at most 28% of cells | 0.54% (own check) | met | met | 0.96% (own check) |
+| outline | 1.25:1 at 54%, fixed at RTL freeze | 214.326 x 171.450 um die (36,746 um2), 59.75% routed with the spares | same outline, 59.77% | same outline and cells, 59.77% | the frozen die, pins and macros (frozen check and own check), 59.84% routed |
+| spare cells | at most 2% of placed cells, no site over 20 um from an island | 93 islands, 1,581 cells, 221.0 um2: 2.96% of the design cells, 2.38% of their area (missed); farthest site 18.9 um | all 1,581 free | 58 used, 1,523 free | 93 islands, 1,581 cells, all free |
+| static IR drop | 2% per rail | 0.59% at SS | 0.59% | 0.59% | 0.82% at SS |
+| routing, DRC, LVS | clean, signals on M1 to M7, power on M8 and M9 | 0 router and 0 DRC violations, LVS clean, signals on M2 to M7 | clean | clean | clean |
+| ingress throughput, first beat latency | at least 400 Gb/s, at most 16 cycles | 487.8 Gb/s, 13 cycles | 487.6 Gb/s, 13 cycles | 487.6 Gb/s, 13 cycles | 487.4 bits a cycle, 584.9 Gb/s at 1.2 GHz; 13 cycles |
+| placed cells | about 50,000 (first estimate), planned at about 53,400 with the skid at its smallest depth | 53,357 with the spares apart: 46,030 synthesized, 49,935 placed before the tree, 1,872 hold cells | 53,394: 39 added, 2 removed | 53,394 and 58 used spares | 53,457 with the spares apart: 45,996 synthesized |
+| ECO size | punt: at most 54 cells added and 162 nets rerouted; metal: no cell added, at most 228 nets rerouted | not applicable | 39 added, 2 removed, 0 moved or resized, 76 nets rerouted | 0 added, removed, moved or resized; 58 spares used, 129 nets rerouted | not applicable |
+| design cell area, spares apart (used spares counted) | the grade: at most 11,000 um2 | 9,302.6 um2 | 9,307.5 um2 | 9,314.4 um2 | 9,335.0 um2 |
+| bench at the grade's period | every run passes | all 10 runs at 1.0 GHz | all 11 | all 12 | 8 of 12 pass at 833 ps; 4 fail on the bench's own lengths at the 6:1 clock ratio (open) |
 
 The power figures are estimates: the kit's macro model charges a clock edge with the macro disabled, so the
 40 mW saved is a figure of that model, and a compiled SRAM that gates its clock inside on chip enable would
@@ -60,6 +72,11 @@ paths, not from the gates (run R14). The block is flat, so flat timing across a 
 The SRAM macros have typical timing views only, so every path through them is an estimate.
 
 ## Status
+
+Release 1.5, the 1.2 GHz grade, is being made: its layout meets timing at 833 ps at every corner in both
+modes, with every own check of the frozen block passing on it (run R19), and its release run is still to
+come. Sign-off does not pass it: four of the released bench's twelve runs fail at 833 ps against the 5 ns
+ring clock on lengths that the bench counts in core cycles (see Open).
 
 Release 1.4 is commit 3591a58. It adds tests for the rules of the ports document that no test reached,
 and changes neither the RTL nor the layout. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
@@ -86,7 +103,17 @@ recheck's windows with stalls from every source before and after the check, the 
 primary check moved, counters read during traffic, the late resend after a core reset, the cycle of the
 first `s_axis_tready` drop, and every row of the ports document's section Where requests meet.
 
-Open, in [signoff/pending](signoff/pending) with their figures: the spares take 2.96% of the placed cells
+Open, in [signoff/pending](signoff/pending) with their figures: on the 1.2 GHz grade, four bench runs
+fail at 833 ps, `test=stalls` (its stall phases count ring reads in core cycles and ask for four where
+112 ns hold two) and one window each of `test=events`, `punt` and `no_repair` (100 packets end before a ring
+read's bubble, which now comes 103 cycles after the stream starts); the gate simulations of those runs, and
+the coverage and mutant draws, which need every run to pass, fail with them; the project's SRAM gate
+checks pass on the grade at 833 ps but their runs' bench verdicts fail the same way (and the workload's
+stream forwards 99 repaired packets in the simulator where the bench asks for 100). With the stall phases
+and the bubble stream twice as long in a copy of the bench, all four runs pass at 833 ps
+(`make fast_bench_probe`); the released bench is not changed. Also on the grade: at placement the scan
+outputs in the functional mode miss the plan's bar of -42 ps (-57.7 ps), which the tree stage's repair
+mends. On the 1.0 GHz databases: the spares take 2.96% of the placed cells
 by count and 2.38% by area against a budget of 2%; two control mutants (104 and 105) survive and change
 nothing at the ports. Also
 open: the plan's M8 mesh over the macros was not built (doc/integration.rst says why). The liveness window
@@ -112,15 +139,18 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks of the three configurations, the model's self-check, the SRAM clock gate checks and their fault, synthesis through legal placement, the floorplan and scan check, its spare fault, the equivalence proof of the placed netlist, and the early sign-off |
+| `make ci` | the test command: sign-off function checks of the three configurations and the grade's lock, design and bench checks, the grade's placement, placed equivalence, early sign-off and floorplan check with its pin fault, the model's self-check, the SRAM clock gate checks and their fault, synthesis through legal placement, the floorplan and scan check, its spare fault, the equivalence proof of the placed netlist, and the early sign-off |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make place_report` | floorplan, power grid, taps, scan swap, placement, stitching, the macros' clock gates and the spare islands, with a timing summary |
 | `make equivalence_placed` | the placed netlist with its scan chains proved equal to the RTL |
 | `make gds` | clock tree, chains laid along it, routing, the finish stage (hold, fill) and the GDS of the frozen block in `build/layout/` |
 | `make eco` | the late change: patched sources, their synthesis, the ECO on the frozen routed database, its GDS, pictures, views and equivalence proof, in `build/eco/` |
 | `make metal_eco` | the second late change: twice-patched sources, their synthesis onto the spares and as usual, the metal stage and its hold stage on the punt database, GDS, picture, views and equivalence proof, in `build/metal_eco/` |
+| `make fast` | the 1.2 GHz grade: its patched copy of the project, synthesis at 833 ps, the whole flow to GDS, picture and views, in `build/fast/` (`make fast_place`, `fast_equivalence_placed` and `fast_route` stop earlier) |
+| `make fast_check_NAME`, `make fast_check_floorplan`, `make fast_check_pin_fault` | an own check of the frozen block run in the grade's copy on its layout; the floorplan and scan check against the frozen layout's die, pins and macros, and its fault with `clk` moved one track |
+| `make fast_bench_probe` | a diagnostic: the four bench runs that fail at 833 ps, on a copy of the bench with its stall phases and bubble stream twice as long |
 | `make views` | the hand-off views of the three databases: netlist with scan, abstract LEF, Liberty and SPEF for the slow and fast corners, SDC for each mode, the scan chain order and the spare list |
-| `make signoff` | the three databases from the sources to GDS and views, the `signoff` command on the three configurations and the project's own checks on the three layouts (scan shift, floorplan and scan with the spares on the routed layout, the spare fault, four-state reset, SLVT share, outline, clock tree, and the SRAM clock gate checks with their fault) |
+| `make signoff` | the four databases from the sources to GDS and views, the `signoff` command on the four configurations and the project's own checks on the four layouts (scan shift, floorplan and scan with the spares on the routed layout, the spare fault, four-state reset, SLVT share, outline, clock tree, and the SRAM clock gate checks with their fault) |
 | `make hold_margin` | the hold slack lost from the repair's estimates to sign-off's extraction, by endpoint class, and the margins that follow |
 | `make check_sram_gates`, `make check_sram_gates_fault` | the SRAM clock gate checks on the RTL (workload, stall and shift runs), and their fault on a copy with one wrapper's enable tied high |
 | `make hold_cells`, `make sram_paths`, `make scan_enable_report` | reports on the routed layout: hold cells by endpoint class, the worst paths at the SRAMs and their gates' enables, the scan enable's arrivals |
