@@ -9,14 +9,13 @@ what the layout and the run records add.
 Views
 -----
 
-Three databases are handed over: the frozen block, the late change (punt on a down egress next hop),
-which is an ECO on the frozen routed database, and the second late change (punt with reason 2 when no
-repair path exists), which is made in metal alone from spare cells on the ECO's routed database. All
-three have the same outline, pins and macro placements, and the second change keeps every cell of the
-first. ``make views`` builds the three sets, and ``make signoff`` rebuilds them from the sources. Views
-are built, not kept in the repository. The file names are the same in every folder, ``build/layout/``
-for the frozen block, ``build/eco/layout/`` for the ECO and ``build/metal_eco/layout/`` for the metal
-database.
+Three databases are handed over: the frozen block, the late change (punt on a down egress next hop), which is
+an ECO on the frozen routed database, and the second late change (punt with reason 2 when no repair path
+exists), which is made in metal alone from spare cells on the ECO's routed database. All three have the same
+outline, pins and macro placements, and the second change keeps every cell of the first. ``make views`` builds
+the three sets and the grade's below, and ``make signoff`` rebuilds them from the sources. Views are built,
+not kept in the repository. The file names are the same in every folder, ``build/layout/`` for the frozen
+block, ``build/eco/layout/`` for the ECO and ``build/metal_eco/layout/`` for the metal database.
 
 .. list-table::
    :header-rows: 1

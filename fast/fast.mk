@@ -43,9 +43,11 @@ fast_route: fast_sources
 	$(call fast_make,route)
 
 # The copy's own views target also names the late changes' views, which the copy has no use for, so its
-# frozen-block views are asked for by their stage file.
+# frozen-block views are asked for by their stage file. The project's views include the grade's.
 fast: fast_sources
 	$(call fast_make,gds route_image ../layout/views/inputs.sha)
+
+views: fast
 
 # OWN CHECKS ON THE GRADE
 # The frozen block's own checks, run by the copy's make on the grade's layout (the placed one until the routed

@@ -202,6 +202,38 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 0
      - 9,523.6, 9,528.5 and 9,528.5 (spares included)
+   * - R17
+     - b21fced without the floorplan and port register patches
+     - 1.2 GHz grade: routed, whole sign-off; pins 0.144 um off, one slew miss, four bench runs fail at 6:1
+     - 53,756
+     - +33.7 (router), +40.1 (sign-off)
+     - 0
+     - +9.0 (router), +7.1 (sign-off, FF)
+     - 0
+     - 0
+     - 9,352.7
+   * - R18
+     - b21fced without the port register patch
+     - 1.2 GHz grade: routed with the frozen pins; ``fail_up`` misses with its register 66 um from its pin
+     - 53,258
+     - -5.7 (router)
+     - -5.7
+     - +8.3 (router, FF)
+     - 0
+     - 0
+     - 9,323.2
+   * - R19
+     - b21fced
+     - 1.2 GHz grade: failure-event port registers beside their pins; whole sign-off, every own check, and
+       ``--record``; FAIL only on the four bench runs that the bench's lengths fail at 6:1 and what needs
+       them
+     - 53,457 (spares apart)
+     - +42.6
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 9,335.0
 
 ``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R14's
 layouts of the three configurations.
@@ -229,3 +261,4 @@ Records
    r14_sram_clock_gating
    release_1_3
    release_1_4
+   r17_fast_grade

@@ -149,7 +149,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is th
 | `make fast` | the 1.2 GHz grade: its patched copy of the project, synthesis at 833 ps, the whole flow to GDS, picture and views, in `build/fast/` (`make fast_place`, `fast_equivalence_placed` and `fast_route` stop earlier) |
 | `make fast_check_NAME`, `make fast_check_floorplan`, `make fast_check_pin_fault` | an own check of the frozen block run in the grade's copy on its layout; the floorplan and scan check against the frozen layout's die, pins and macros, and its fault with `clk` moved one track |
 | `make fast_bench_probe` | a diagnostic: the four bench runs that fail at 833 ps, on a copy of the bench with its stall phases and bubble stream twice as long |
-| `make views` | the hand-off views of the three databases: netlist with scan, abstract LEF, Liberty and SPEF for the slow and fast corners, SDC for each mode, the scan chain order and the spare list |
+| `make views` | the hand-off views of the four databases: netlist with scan, abstract LEF, Liberty and SPEF for the slow and fast corners, SDC for each mode, the scan chain order and the spare list |
 | `make signoff` | the four databases from the sources to GDS and views, the `signoff` command on the four configurations and the project's own checks on the four layouts (scan shift, floorplan and scan with the spares on the routed layout, the spare fault, four-state reset, SLVT share, outline, clock tree, and the SRAM clock gate checks with their fault) |
 | `make hold_margin` | the hold slack lost from the repair's estimates to sign-off's extraction, by endpoint class, and the margins that follow |
 | `make check_sram_gates`, `make check_sram_gates_fault` | the SRAM clock gate checks on the RTL (workload, stall and shift runs), and their fault on a copy with one wrapper's enable tied high |
