@@ -236,7 +236,7 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 9,335.0
 
 ``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R14's
-layouts of the three configurations.
+layouts of the three configurations and on R19's layout of the 1.2 GHz grade.
 
 Records
 -------

@@ -31,6 +31,22 @@ molokai_eco,setup_slack_ns,0.132183
 molokai_eco,synth_cells,45832
 molokai_eco,timed_endpoints,86602
 molokai_eco,wire_length_um,508231
+molokai_fast,bench_cycles,28277
+molokai_fast,bench_ingress_gbps,487.4
+molokai_fast,bench_latency_cycles,13
+molokai_fast,cell_area_um2,9555.99
+molokai_fast,core_area_um2,35917.6
+molokai_fast,die_area_um2,36746.2
+molokai_fast,excepted_endpoints,17734
+molokai_fast,exceptions,7
+molokai_fast,hold_slack_ns,0.006843
+molokai_fast,max_delays_ns,0.833
+molokai_fast,period_ns,0.833
+molokai_fast,power_mw,61.8224
+molokai_fast,setup_slack_ns,0.042554
+molokai_fast,synth_cells,45996
+molokai_fast,timed_endpoints,86654
+molokai_fast,wire_length_um,497819
 molokai_metal_eco,bench_cycles,26303
 molokai_metal_eco,bench_ingress_gbps,487.6
 molokai_metal_eco,bench_latency_cycles,13
