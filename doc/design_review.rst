@@ -756,7 +756,7 @@ that the grade's record lists, which fail on the bench's own lengths.
      - serious
      - The bench runs at 833 ps (F1), and the specification rechecks each
        reset's minimum and each crossing rule at 833 ps against the 5 ns
-       ring clock: the minimums stay 20 ns (24 core cycles), and no pulse
+       ring clock: the minimums stay 20 ns (25 core cycles), and no pulse
        crosses, since every crossing signal is a level held until the other
        side answers.
      - ``test=core_reset``, ``test=ring_reset`` and ``test=crossing`` at

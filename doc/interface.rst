@@ -26,7 +26,8 @@ a sixth shorter in nanoseconds. ``ring_clk`` keeps its 5 ns, and everything
 counted in ring cycles stays too. A ring request reaches the core and is
 answered in the same number of core cycles, which are fewer ring cycles, so a
 counter read over the ring lands on a different core cycle than at 1.0 GHz.
-The reset minimums stay 20 ns on either pin (24 ``clk`` cycles at 833 ps).
+The reset minimums stay 20 ns on either pin, 24.01 ``clk`` periods at 833 ps,
+so 25 whole cycles.
 
 Ports
 =====

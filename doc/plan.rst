@@ -1481,10 +1481,10 @@ The ring clock keeps its 5 ns, so the ratio of the clocks goes from 5:1 to
 and Resets and their lengths, checked again:
 
 * core reset: the minimum stays four ``ring_clk`` periods, 20 ns, which is
-  24 ``clk`` cycles at 833 ps (20 at 1.0 GHz). ``core_in_reset`` lasts as
-  long as ``rst_n`` is low, within one ``clk`` cycle, so at least three ring
-  edges still sample it; the core clears in one cycle of reset, so 24 cycles
-  are more than it needs.
+  24.01 ``clk`` periods at 833 ps, so 25 whole cycles (20 at 1.0 GHz).
+  ``core_in_reset`` lasts as long as ``rst_n`` is low, within one ``clk``
+  cycle, so at least three ring edges still sample it; the core clears in
+  one cycle of reset, so 25 cycles are more than it needs.
 * ring reset: the minimum stays four ``ring_clk`` cycles, 20 ns. It holds
   ``req`` low for at least 15 ns, which is 18 core cycles at 833 ps (15 at
   1.0 GHz), so the core still sees ``req`` fall. An abandoned request's core
