@@ -234,6 +234,18 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 0
      - 9,335.0
+   * - R20
+     - 2c7fc90
+     - release 1.5: the 1.2 GHz grade; clean ``make signoff`` of the four with ``--release``: PASS on the three
+       1.0 GHz databases (DEFs equal to R16's), FAIL on the grade on the bench's four 6:1 runs and what
+       needs them (its DEF equal to R19's)
+     - 53,357, 53,394, 53,394 and 53,457 (spares apart)
+     - +132.6, +132.2, +131.4 and +42.6
+     - 0
+     - +7.2, +7.3, +7.3 and +6.8 (FF)
+     - 0
+     - 0
+     - 9,523.6, 9,528.5, 9,528.5 and 9,556.0 (spares included)
 
 ``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R14's
 layouts of the three configurations and on R19's layout of the 1.2 GHz grade.
@@ -262,3 +274,4 @@ Records
    release_1_3
    release_1_4
    r17_fast_grade
+   release_1_5

@@ -44,7 +44,8 @@ noted. They come from run R14 at commit 48a2180
 a584e0a (release 1.3) and R16 of commit 3591a58 (release 1.4) reproduced exactly. The 1.2 GHz grade's
 column comes from run R19 at commit b21fced, recorded with `--record`
 ([runs/r17_fast_grade.rst](runs/r17_fast_grade.rst)); its clock and every bench run are at 833 ps, and
-its rate in Gb/s is 1.2 times the bench's bits-per-cycle figure.
+its rate in Gb/s is 1.2 times the bench's bits-per-cycle figure. The release run R20 of commit 2c7fc90
+(release 1.5) reproduced all four columns.
 
 | target | limit | frozen | punt ECO | metal ECO | 1.2 GHz grade |
 |---|---|---|---|---|---|
@@ -73,12 +74,17 @@ The SRAM macros have typical timing views only, so every path through them is an
 
 ## Status
 
-Release 1.5, the 1.2 GHz grade, is being made: its layout meets timing at 833 ps at every corner in both
-modes, with every own check of the frozen block passing on it (run R19), and its release run is still to
-come. Sign-off does not pass it: four of the released bench's twelve runs fail at 833 ps against the 5 ns
-ring clock on lengths that the bench counts in core cycles (see Open).
+Release 1.5 is commit 2c7fc90, with the 1.2 GHz grade. `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of it (run R20, [runs/release_1_5.rst](runs/release_1_5.rst)) gave SIGNOFF PASS with the release
+bars on the three 1.0 GHz configurations, whose routed DEFs are byte for byte release 1.4's and GDS files
+equal apart from header dates, and every own check passed on their layouts. The grade is not signed off:
+its layout meets timing at 833 ps at every corner in both modes and every other target, and every own
+check but one passes on it, but four of the released bench's twelve runs fail at 833 ps against the 5 ns
+ring clock on lengths that the bench counts in core cycles, so its sign-off reads FAIL under the release
+bars (SIGNOFF OPEN without them, run R19) and its SRAM gate check step fails on the same bench verdicts
+(39 steps passed, 2 failed; see Open). Its routed DEF in the release run is byte for byte R19's.
 
-Release 1.4 is commit 3591a58. It adds tests for the rules of the ports document that no test reached,
+Release 1.4 is commit 3591a58. It added tests for the rules of the ports document that no test reached,
 and changes neither the RTL nor the layout. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
 of it gave SIGNOFF PASS with the release bars on the three configurations, nothing held open, and every
 own check passed on the three layouts (28 steps passed, 0 failed). The three routed DEFs are byte for byte
@@ -101,7 +107,10 @@ layout stages and records; every case of the design reviews in doc/design_review
 that covers it. Release 1.4 adds tests for the rules that none reached: the primary check's and the
 recheck's windows with stalls from every source before and after the check, the reason 2 mark with the
 primary check moved, counters read during traffic, the late resend after a core reset, the cycle of the
-first `s_axis_tready` drop, and every row of the ports document's section Where requests meet.
+first `s_axis_tready` drop, and every row of the ports document's section Where requests meet. Release
+1.5 adds the 1.2 GHz grade: its configuration and patches, its layout in the frozen die, pins and macro
+places with no RTL change, the own checks of the frozen block on it, its floorplan check against the frozen
+layout with a pin fault, its CI steps, its specification section, review rows F1 to F9 and run records.
 
 Open, in [signoff/pending](signoff/pending) with their figures: on the 1.2 GHz grade, four bench runs
 fail at 833 ps, `test=stalls` (its stall phases count ring reads in core cycles and ask for four where
@@ -155,6 +164,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is th
 | `make check_sram_gates`, `make check_sram_gates_fault` | the SRAM clock gate checks on the RTL (workload, stall and shift runs), and their fault on a copy with one wrapper's enable tied high |
 | `make hold_cells`, `make sram_paths`, `make scan_enable_report` | reports on the routed layout: hold cells by endpoint class, the worst paths at the SRAMs and their gates' enables, the scan enable's arrivals |
 
-`.ci/run` installs what it needs and calls `make ci`, which took 15.5 minutes on a clean clone of release
-1.4 here, both late changes' function checks and the SRAM clock gate checks included, beside the release
-run.
+`.ci/run` installs what it needs and calls `make ci`, which took 16.5 minutes (990 s, 14 steps passed) on a
+clean clone of release 1.5 here with an empty `HOME`, the grade's steps included, beside the release run.
