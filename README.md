@@ -25,6 +25,8 @@ Release 1.5 adds a fourth database, `molokai_fast`: the metal configuration's fu
 out afresh at 1.2 GHz (833 ps) in the frozen block's die, pins and macro places, so that the DPU floorplan
 takes either block, in `build/fast/layout/`. The ring clock stays at 200 MHz.
 
+![The 1.2 GHz grade's routed layout, from the release 1.5 run: the same die, pins and SRAM strip](doc/images/molokai_fast_routed.png)
+
 The frozen sources stay as they are, and `make` applies the patches in `eco/` to copies of them. The
 grade is built by the project's own make in a copy of the project under `build/fast/src`, with the late
 changes' patches and the grade's own in `fast/` (the SDC's period and crossing bound, pins placed from the
