@@ -30,7 +30,7 @@ diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
      item.start_cycle = at;
      for (int beat = 0; beat < item.beats(); beat++)
        item.gaps.push_back((gap_percent > 0 && random_chance(gap_percent)) ? random_range(1, gap_longest) : 0);
-@@ -1159,7 +1161,7 @@
+@@ -1283,7 +1285,7 @@
      check(board.truncated_seen - truncated_before == 3, $sformatf("%0d punted truncated packets, expected 3",
                                                                  board.truncated_seen - truncated_before));
  
@@ -39,7 +39,7 @@ diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
      for (int i = 0; i < 3; i++) begin
        queue_punt_case(new_packet(i % 2, 90 + 40 * i), up_dest[i], $sformatf("primary up, egress down %0d", i),
                        OUTCOME_PRIMARY, 1'b0);
-@@ -1172,11 +1174,13 @@
+@@ -1296,11 +1298,13 @@
      spec = srh_packet(1, 2, 1, 200);
      spec.routing_type = 8'd3;
      queue_punt_case(spec, down_dest[2], "routing type 3, egress down", OUTCOME_UNSUPPORTED, 1'b0);
@@ -56,7 +56,7 @@ diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
      wait_drain();
  
      // Egress next hop up again: repaired and forwarded
-@@ -1335,6 +1339,263 @@
+@@ -1464,6 +1468,263 @@
      check_counters("after the back-to-back phases");
    endtask
  
@@ -320,7 +320,7 @@ diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
    // TEST: OUTCOMES
    task automatic test_outcomes();
      packet_spec   spec;
-@@ -2593,6 +2854,7 @@
+@@ -3451,6 +3712,7 @@
        "ring_reset":   test_ring_reset();
        "crossing":     test_crossing();
        "punt":         test_punt();
@@ -343,7 +343,7 @@ diff -ruN a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
  
    // RUN STATE
    longint      core_cycle;
-@@ -347,6 +348,7 @@
+@@ -436,6 +437,7 @@
      longint      start_cycle;    // not offered before this cycle
      int          intent;         // outcome the case is built for, -1 for any
      int          punt_intent;    // 1 punted, 0 not, -1 either
@@ -351,7 +351,7 @@ diff -ruN a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
      string       label;
  
      function int beats();
-@@ -359,6 +361,7 @@
+@@ -448,6 +450,7 @@
      int          id;
      int          intent;
      int          punt_intent;
@@ -359,7 +359,7 @@ diff -ruN a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
      string       label;
      bit [10:0]   dest;
      longint      first_cycle;     // first beat accepted
-@@ -389,6 +392,7 @@
+@@ -478,6 +481,7 @@
      int              punted_seen;
      int              punted_kind_seen [4][4];  // class, SID count
      int              forwarded_repaired_seen;
@@ -367,7 +367,7 @@ diff -ruN a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
  
      function new();
        model = new();
-@@ -402,6 +406,7 @@
+@@ -491,6 +495,7 @@
        alternatives_seen = 0;
        punted_seen = 0;
        forwarded_repaired_seen = 0;
@@ -375,7 +375,7 @@ diff -ruN a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
        foreach (punted_kind_seen[n, k])
          punted_kind_seen[n][k] = 0;
        foreach (outcome_seen[n])
-@@ -433,6 +438,7 @@
+@@ -522,6 +527,7 @@
        record.label = label;
        record.intent = -1;
        record.punt_intent = -1;
@@ -383,7 +383,7 @@ diff -ruN a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
        record.complete = 0;
        pending.push_back(record);
        return record;
-@@ -633,7 +639,7 @@
+@@ -722,7 +728,7 @@
          contribution[1] = (result.outcome == OUTCOME_PRIMARY);
          contribution[2] = (result.outcome == OUTCOME_REPAIRED);
          contribution[3] = (result.outcome == OUTCOME_UNSUPPORTED);
@@ -392,7 +392,7 @@ diff -ruN a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
          contribution[5] = (result.outcome == OUTCOME_REPAIRED) && result.truncated;
          contribution[6] = 0;
          for (int c = 0; c < COUNTER_COUNT; c++) begin
-@@ -668,6 +674,11 @@
+@@ -757,6 +763,11 @@
          report_error($sformatf("packet %0d (%s) in at cycle %0d was built to be %s but left with sideband [12:9] %b",
                                 record.id, record.label, record.first_cycle,
                                 record.punt_intent ? "punted" : "forwarded", sideband));

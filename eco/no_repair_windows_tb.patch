@@ -1,7 +1,7 @@
 diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
 --- a/tb/molokai_tb.sv
 +++ b/tb/molokai_tb.sv
-@@ -1471,6 +1471,18 @@
+@@ -1596,6 +1596,18 @@
      set_next_hop(110, 1'b0);
      set_next_hop(111, 1'b0);
  

@@ -1,6 +1,7 @@
+diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
 --- a/tb/molokai_tb.sv
 +++ b/tb/molokai_tb.sv
-@@ -1086,6 +1086,108 @@
+@@ -1108,6 +1108,108 @@
      check_counters("after the stream");
    endtask
  
@@ -109,7 +110,7 @@
    // TEST: PUNT
    task automatic queue_punt_case(packet_spec spec, int dest, string label, int intent, bit punt, longint at = 0);
      send_item item = make_item(spec, dest, label, intent, 0, 0, at);
-@@ -1260,6 +1362,7 @@
+@@ -1286,6 +1388,7 @@
      else
        check(board.last_checked.matched.punted(), "packet right after reset not punted");
      check_counters("after the reset during a punted packet");

@@ -1,8 +1,7 @@
-diff --git a/tb/molokai_tb.sv b/tb/molokai_tb.sv
-index 68ec5a1..641eeed 100644
+diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
 --- a/tb/molokai_tb.sv
 +++ b/tb/molokai_tb.sv
-@@ -112,6 +112,7 @@ module molokai_tb;
+@@ -112,6 +112,7 @@
  
    byte_queue_t  output_bytes;
    bit [8:0]     output_hop;
@@ -10,7 +9,7 @@ index 68ec5a1..641eeed 100644
    bit           output_head_marked;
    longint       output_packets;
    bit           hold_previous;
-@@ -313,7 +314,7 @@ module molokai_tb;
+@@ -313,7 +314,7 @@
    // Bench side of a core reset: packets in flight are gone, the vector is all up, counters are 0.
    task automatic core_release();
      if (output_bytes.size() > 0)
@@ -19,7 +18,7 @@ index 68ec5a1..641eeed 100644
      output_bytes.delete();
      output_head_marked = 1'b0;
      hold_previous = 1'b0;
-@@ -369,6 +370,7 @@ module molokai_tb;
+@@ -369,6 +370,7 @@
        if (input_record == null) begin
          input_record = board.open_packet(s_axis_tuser[10:0], core_cycle, sending.label);
          input_record.intent = sending.intent;
@@ -27,7 +26,7 @@ index 68ec5a1..641eeed 100644
          sending_started = 1'b1;
        end
        for (int b = 0; b < count; b++)
-@@ -423,15 +425,25 @@ module molokai_tb;
+@@ -423,15 +425,25 @@
  
    task automatic take_output_beat();
      int count = $countones(m_axis_tkeep);
@@ -57,7 +56,7 @@ index 68ec5a1..641eeed 100644
      if (m_axis_tlast !== 1'b1)
        assert (m_axis_tkeep === {64{1'b1}})
          else report_error($sformatf("m_axis_tkeep %h on a beat that is not the last", m_axis_tkeep));
-@@ -444,7 +456,7 @@ module molokai_tb;
+@@ -444,7 +456,7 @@
        output_bytes.push_back(m_axis_tdata[8 * b +: 8]);
      end
      if (m_axis_tlast === 1'b1) begin
@@ -66,7 +65,7 @@ index 68ec5a1..641eeed 100644
        output_bytes.delete();
        output_head_marked = 1'b0;
        output_packets++;
-@@ -772,6 +784,7 @@ module molokai_tb;
+@@ -772,6 +784,7 @@
      item.dest = 11'(dest);
      item.label = label;
      item.intent = intent;
@@ -74,7 +73,7 @@ index 68ec5a1..641eeed 100644
      item.start_cycle = at;
      for (int beat = 0; beat < item.beats(); beat++)
        item.gaps.push_back((gap_percent > 0 && random_chance(gap_percent)) ? random_range(1, gap_longest) : 0);
-@@ -936,9 +949,9 @@ module molokai_tb;
+@@ -949,9 +962,9 @@
    endtask
  
    // Random destination of the standard set; a quarter have their primary down
@@ -86,7 +85,7 @@ index 68ec5a1..641eeed 100644
      return up_dest[random_range(0, 7)];
    endfunction
  
-@@ -1009,6 +1022,8 @@ module molokai_tb;
+@@ -1030,6 +1043,8 @@
      int         stream_count = 1200;
      longint     first_cycle;
      longint     bytes_before;
@@ -95,11 +94,12 @@ index 68ec5a1..641eeed 100644
      real        gbps;
      packet_spec spec;
  
-@@ -1042,8 +1057,11 @@ module molokai_tb;
+@@ -1063,14 +1078,18 @@
      $display("FIGURE latency_cycles %0d", latency_largest);
  
      // Sustained stream with ring traffic and an event every 64 cycles
-+    // Lists 6 and 10 keep their egress next hops down, so their packets are punted.
++    // Lists 6 and 10 keep their egress next hops down, so their packets are punted. At most two of the six other
++    // lists have their egress next hops down at a time, so that most of their packets are repaired and forwarded.
      for (int n = 0; n < stream_count; n++)
 -      queue_packet(mixed_packet(), traffic_dest(), $sformatf("stream %0d", n));
 +      queue_packet(mixed_packet(), traffic_dest(25, 8), $sformatf("stream %0d", n));
@@ -108,7 +108,14 @@ index 68ec5a1..641eeed 100644
      first_accept_cycle = -1;
      bytes_before = accepted_bytes;
      background_stop = 0;
-@@ -1061,9 +1079,262 @@ module molokai_tb;
+     fork
+       ring_background();
+-      event_background(64);
++      event_background(64, 2);
+       begin
+         wait_drain(200000);
+         background_stop = 1;
+@@ -1082,9 +1101,262 @@
               events_accepted, ring_accesses);
      $display("FIGURE ingress_gbps %0.1f", gbps);
      check(board.egress_down_seen > 0, "no packet left with its egress next hop down");
@@ -371,7 +378,7 @@ index 68ec5a1..641eeed 100644
    // TEST: OUTCOMES
    task automatic test_outcomes();
      packet_spec   spec;
-@@ -2321,6 +2592,7 @@ module molokai_tb;
+@@ -3048,6 +3320,7 @@
        "core_reset":   test_core_reset();
        "ring_reset":   test_ring_reset();
        "crossing":     test_crossing();
@@ -379,11 +386,10 @@ index 68ec5a1..641eeed 100644
        "back_to_back": test_back_to_back();
        default:        report_error($sformatf("unknown test %s", test_name));
      endcase
-diff --git a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
-index 148d8ea..b3c65db 100644
+diff -ruN a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
 --- a/tb/molokai_tb_pkg.sv
 +++ b/tb/molokai_tb_pkg.sv
-@@ -36,6 +36,11 @@ package molokai_tb_pkg;
+@@ -36,6 +36,11 @@
  
    localparam int COUNTER_COUNT = 7;
  
@@ -395,7 +401,7 @@ index 148d8ea..b3c65db 100644
    // RUN STATE
    longint      core_cycle;
    int          error_count;
-@@ -93,6 +98,11 @@ package molokai_tb_pkg;
+@@ -93,6 +98,11 @@
      return sid;
    endfunction
  
@@ -407,7 +413,7 @@ index 148d8ea..b3c65db 100644
    // PACKET BUILDER
    class packet_spec;
      int        length = 64;             // bytes on the wire
-@@ -336,6 +346,7 @@ package molokai_tb_pkg;
+@@ -425,6 +435,7 @@
      int          gaps [$];       // idle cycles before each beat
      longint      start_cycle;    // not offered before this cycle
      int          intent;         // outcome the case is built for, -1 for any
@@ -415,7 +421,7 @@ index 148d8ea..b3c65db 100644
      string       label;
  
      function int beats();
-@@ -347,6 +358,7 @@ package molokai_tb_pkg;
+@@ -436,6 +447,7 @@
    class packet_record;
      int          id;
      int          intent;
@@ -423,7 +429,7 @@ index 148d8ea..b3c65db 100644
      string       label;
      bit [10:0]   dest;
      longint      first_cycle;     // first beat accepted
-@@ -374,6 +386,9 @@ package molokai_tb_pkg;
+@@ -463,6 +475,9 @@
      int              truncated_seen;
      int              egress_down_seen;
      int              alternatives_seen;
@@ -433,7 +439,7 @@ index 148d8ea..b3c65db 100644
  
      function new();
        model = new();
-@@ -385,6 +400,10 @@ package molokai_tb_pkg;
+@@ -474,6 +489,10 @@
        truncated_seen = 0;
        egress_down_seen = 0;
        alternatives_seen = 0;
@@ -444,7 +450,7 @@ index 148d8ea..b3c65db 100644
        foreach (outcome_seen[n])
          outcome_seen[n] = 0;
        foreach (class_seen[n])
-@@ -413,6 +432,7 @@ package molokai_tb_pkg;
+@@ -502,6 +521,7 @@
        record.output_cycle = -1;
        record.label = label;
        record.intent = -1;
@@ -452,7 +458,7 @@ index 148d8ea..b3c65db 100644
        record.complete = 0;
        pending.push_back(record);
        return record;
-@@ -446,29 +466,32 @@ package molokai_tb_pkg;
+@@ -535,29 +555,32 @@
        return result;
      endfunction
  
@@ -494,7 +500,7 @@ index 148d8ea..b3c65db 100644
      endfunction
  
      // Every result that the specification allows for this packet, given when it entered and left.
-@@ -560,7 +583,7 @@ package molokai_tb_pkg;
+@@ -649,7 +672,7 @@
        end
      endfunction
  
@@ -503,7 +509,7 @@ index 148d8ea..b3c65db 100644
        packet_record record;
        model_result  results [$];
        int           change_state [$];
-@@ -584,7 +607,7 @@ package molokai_tb_pkg;
+@@ -673,7 +696,7 @@
  
        alternatives(record, results, change_state);
        foreach (results[n])
@@ -512,7 +518,7 @@ index 148d8ea..b3c65db 100644
            matching.push_back(n);
  
        if (matching.size() == 0) begin
-@@ -592,7 +615,7 @@ package molokai_tb_pkg;
+@@ -681,7 +704,7 @@
                                 record.id, record.label, record.dest, record.first_cycle, record.output_cycle, results.size()));
          foreach (results[n])
            if (error_count <= 30)
@@ -521,7 +527,7 @@ index 148d8ea..b3c65db 100644
          packets_checked++;
          last_checked = record;
          return;
-@@ -610,7 +633,7 @@ package molokai_tb_pkg;
+@@ -699,7 +722,7 @@
          contribution[1] = (result.outcome == OUTCOME_PRIMARY);
          contribution[2] = (result.outcome == OUTCOME_REPAIRED);
          contribution[3] = (result.outcome == OUTCOME_UNSUPPORTED);
@@ -530,7 +536,7 @@ index 148d8ea..b3c65db 100644
          contribution[5] = (result.outcome == OUTCOME_REPAIRED) && result.truncated;
          contribution[6] = 0;
          for (int c = 0; c < COUNTER_COUNT; c++) begin
-@@ -641,6 +664,10 @@ package molokai_tb_pkg;
+@@ -730,6 +753,10 @@
        if (record.intent >= 0 && record.matched.outcome != record.intent)
          report_error($sformatf("packet %0d (%s) was built for outcome %0d but the model gives %s", record.id,
                                 record.label, record.intent, record.matched.outcome.name()));
@@ -541,7 +547,7 @@ index 148d8ea..b3c65db 100644
        outcome_seen[record.matched.outcome]++;
        class_seen[record.matched.packet_class]++;
        if (record.matched.outcome == OUTCOME_REPAIRED) begin
-@@ -649,6 +676,11 @@ package molokai_tb_pkg;
+@@ -738,6 +765,11 @@
            truncated_seen++;
          if (record.matched.egress_down)
            egress_down_seen++;
@@ -553,7 +559,7 @@ index 148d8ea..b3c65db 100644
        end
        packets_checked++;
        last_checked = record;
-@@ -656,7 +688,7 @@ package molokai_tb_pkg;
+@@ -745,7 +777,7 @@
      endfunction
  
      // A packet cut by a core reset must agree with the head packet as far as it went.
@@ -562,7 +568,7 @@ index 148d8ea..b3c65db 100644
        model_result results [$];
        int          change_state [$];
        bit          agrees = 0;
-@@ -664,7 +696,8 @@ package molokai_tb_pkg;
+@@ -753,7 +785,8 @@
          return;
        alternatives(pending[0], results, change_state);
        foreach (results[n]) begin

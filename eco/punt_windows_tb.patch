@@ -1,7 +1,7 @@
 diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
 --- a/tb/molokai_tb.sv
 +++ b/tb/molokai_tb.sv
-@@ -1227,6 +1227,10 @@
+@@ -1249,6 +1249,10 @@
      set_next_hop(301, 1'b1);
      check_counters("after the recheck sweep");
  
@@ -12,7 +12,7 @@ diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
      // Core reset alone while a punted packet leaves, then a punted packet in the first cycle after it
      set_next_hop(302, 1'b0);
      queue_punt_case(new_packet(0, 1400), down_dest[1], "punted packet cut by reset", OUTCOME_REPAIRED, 1'b1);
-@@ -1892,14 +1896,18 @@
+@@ -2270,14 +2274,18 @@
    // LIVENESS WINDOWS
    // Port form of a result, as far as the windows' outcomes differ
    function automatic bit [31:0] window_form(model_result result);
@@ -33,7 +33,7 @@ diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
      case (result.outcome)
        OUTCOME_PRIMARY:  return "PRIMARY";
        OUTCOME_REPAIRED: return "REPAIRED";
-@@ -2092,6 +2100,25 @@
+@@ -2470,6 +2478,25 @@
                         TABLE_PROTECTION, up_dest[3]);
    endtask
  

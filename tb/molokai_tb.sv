@@ -802,6 +802,19 @@ module molokai_tb;
       @(posedge clk);
   endtask
 
+  // WAITS FOR RING TRAFFIC
+  // Ring time does not scale with the core clock: ring_clk is asynchronous to clk and its period is its own. Every
+  // length that has to cover ring traffic (a stall phase with ring reads in it, a stream that has to meet a ring
+  // access, a gap before or after one, a sweep over a crossing, a reset that a ring access has to fall inside) is
+  // written in core cycles at 1 ns against the 5 ns ring clock, and stretched here to span at least the same ring
+  // time at the run's two periods, never fewer core cycles than written. At 5:1 each is the number written.
+  function automatic int ring_span(int cycles);
+    longint core_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    longint ring_ps = longint'($rtoi(ring_period_ns * 1000.0 + 0.5));
+    longint span = (longint'(cycles) * ring_ps + 5 * core_ps - 1) / (5 * core_ps);
+    return (span > cycles) ? int'(span) : cycles;
+  endfunction
+
   function automatic packet_spec new_packet(bit vlan, int length);
     packet_spec spec = new();
     spec.vlan = vlan;
@@ -990,13 +1003,21 @@ module molokai_tb;
     end
   endtask
 
-  // Egress next hops of the lists toggle; other hops change at random.
-  task automatic event_background(int spacing);
+  // Egress next hops of the lists toggle; other hops change at random. With `churn_down_most` above zero, no more
+  // than that many of the six egress next hops are down at once: a flip that would take one more down brings the
+  // first down hop up instead, with the same draws.
+  task automatic event_background(int spacing, int churn_down_most = 0);
     int churn [6] = '{301, 302, 303, 307, 308, 309};
     while (!background_stop) begin
       idle_cycles(spacing);
       if (random_chance(50)) begin
         int hop = churn[random_range(0, 5)];
+        int down [$];
+        foreach (churn[n])
+          if (!board.liveness.current(churn[n]))
+            down.push_back(churn[n]);
+        if (churn_down_most > 0 && board.liveness.current(hop) && down.size() >= churn_down_most)
+          hop = down[0];
         queue_event(hop, !board.liveness.current(hop));
       end else
         queue_event(random_range(200, 299), random_word() % 2);
@@ -1381,9 +1402,10 @@ module molokai_tb;
     int patterns [6][4] = '{'{1, 0, 1, 0}, '{1, 1, 0, 1}, '{1, 0, 0, 1}, '{0, 1, 1, 1}, '{1, 1, 1, 0}, '{1, 0, 1, 1}};
     longint stalls_before;
     int     reads_before;
+    int     phase_packets = ring_span(150);   // a phase holds at least four ring reads
     write_standard_tables();
     for (int phase = 0; phase < 7; phase++) begin
-      for (int n = 0; n < 150; n++) begin
+      for (int n = 0; n < phase_packets; n++) begin
         int dest = (n % 2 == 0) ? down_dest[(n / 2) % 6] : up_dest[(n / 2) % 8];
         packet_spec spec = new_packet(random_chance(30), random_range(58, 64));
         queue_packet(spec, dest, $sformatf("stall phase %0d packet %0d", phase, n));
@@ -1580,7 +1602,7 @@ module molokai_tb;
             drops.push_back(core_cycle);
         end
         begin
-          idle_cycles(60);
+          idle_cycles(ring_span(60));
           foreach (tables[n]) begin
             bit [15:0]  address = {tables[n], 12'((n == 0) ? down_dest[0] : 8'h11)};
             bit [127:0] expected = (n == 0) ? {96'd0, board.model.protection[down_dest[0]]} : {64'd0, board.model.adjacency[8'h11]};
@@ -1595,7 +1617,7 @@ module molokai_tb;
                             names[every_other], result.status(), result.data(), expected));
             sent[n] = request.last_word_cycle;
             done[n] = result.status_cycle;
-            idle_cycles(40);
+            idle_cycles(ring_span(40));
           end
           streaming = 0;
         end
@@ -1652,7 +1674,7 @@ module molokai_tb;
             end
         end
         begin
-          idle_cycles(60);
+          idle_cycles(ring_span(60));
           case (kind)
             0: begin
               bit [31:0] value = protection_entry(1'b1, 3, new_hop);
@@ -1677,7 +1699,7 @@ module molokai_tb;
               ring_write(TABLE_CONTROL, 12'd0, data, 0, change);
             end
           endcase
-          idle_cycles(60);
+          idle_cycles(ring_span(60));
           streaming = 0;
         end
       join
@@ -1785,11 +1807,11 @@ module molokai_tb;
     write_list(12, 2, 8'h12);
     ambiguous_before = board.alternatives_seen;
     for (int flip = 0; flip < 4; flip++) begin
-      // The flip's word 9 arrives about 60 cycles after it starts, well inside this traffic.
-      for (int n = 0; n < 100; n++)
+      // The flip's word 9 arrives about 60 cycles (12 ring cycles) after it starts, well inside this traffic.
+      for (int n = 0; n < ring_span(100); n++)
         queue_packet((n % 2) ? new_packet(n % 4 == 1, random_range(54, 200)) : mixed_packet(64, 300),
                      (n % 3 == 0) ? flip_dest : traffic_dest(50), $sformatf("flip %0d packet %0d", flip, n));
-      idle_cycles(10 + 23 * flip);
+      idle_cycles(ring_span(10 + 23 * flip));
       set_epoch(!board.model.epoch);
       wait_drain();
       if (flip < 3)
@@ -1802,10 +1824,10 @@ module molokai_tb;
     // Short repaired packets read the active lists in most cycles, so each write meets a repair read.
     check(board.model.epoch == 1'b0, "epoch 0 not active before the shadow writes");
     for (int n = 0; n < 10; n++) begin
-      while (send_queue.size() < 200)
+      while (send_queue.size() < ring_span(200))
         queue_packet(new_packet(1'b0, random_range(60, 64)), down_dest[send_queue.size() % 6], "shadow write packet",
                      OUTCOME_REPAIRED);
-      idle_cycles(20);
+      idle_cycles(ring_span(20));
       set_shadow_sid(220 + n, n % 3, random_wide());
       check(send_queue.size() > 0, $sformatf("traffic ended before shadow write %0d finished", n));
       if (n % 2 == 0)
@@ -1828,11 +1850,11 @@ module molokai_tb;
     wait_drain();
 
     // Protection and adjacency writes in mid-traffic
-    for (int n = 0; n < 60; n++)
+    for (int n = 0; n < ring_span(60); n++)
       queue_packet(new_packet(n % 2, random_range(54, 300)), flip_dest, $sformatf("rewrite packet %0d", n));
-    idle_cycles(150);
+    idle_cycles(ring_span(150));
     set_protection(flip_dest, protection_entry(1'b1, 2, 31));
-    idle_cycles(50);
+    idle_cycles(ring_span(50));
     set_adjacency(8'h12, adjacency_entry(1'b1, 333));
     wait_drain();
     table_writes_in_dense_traffic(flip_dest);
@@ -2118,7 +2140,7 @@ module molokai_tb;
     @(posedge ring_clk);
     window_sync();
     start = core_cycle + 3;
-    for (int n = 0; n < 100; n++)
+    for (int n = 0; n < ring_span(100); n++)
       queue_packet(window_packet(), dest, $sformatf("window bubble %0d", n), -1, 0, 0, start);
     queue_event(target, new_up, start + event_at);
     fork
@@ -2135,7 +2157,7 @@ module molokai_tb;
     longint      anchor = -1;
     int          held = 0;
 
-    window_bubble_pass(target, state, dest, table_id, index, 120, start);
+    window_bubble_pass(target, state, dest, table_id, index, ring_span(120), start);
     foreach (window_records[n])
       if (window_records[n].output_cycle - window_records[n].first_cycle > LATENCY) begin
         held++;
@@ -2266,7 +2288,7 @@ module molokai_tb;
     while (frame.status_cycle < 0)
       @(posedge clk);
     check(frame.status() == STATUS_ACCEPTED, "write before the long reset not accepted");
-    core_reset_start(300);
+    core_reset_start(ring_span(300));
     while (!frame.complete)
       @(posedge ring_clk);
     poll_result({TABLE_PROTECTION, 12'(dest)}, result);
@@ -2278,7 +2300,7 @@ module molokai_tb;
     // The node saw word 0 two ring cycles before it came back.
     begin
       real seen = frame.status_time - 2.0 * ring_period_ns;
-      if (seen >= core_reset_fall_ns + 30.0 && seen <= core_reset_fall_ns + 300.0 * period_ns)
+      if (seen >= core_reset_fall_ns + 30.0 && seen <= core_reset_fall_ns + real'(ring_span(300)) * period_ns)
         check(frame.status() == STATUS_CORE_RESET, $sformatf("request inside core reset: status %0d, expected CORE_RESET", frame.status()));
       else
         check(0, "read inside reset came too late for the check");
@@ -2328,7 +2350,7 @@ module molokai_tb;
     set_protection(dest, protection_entry(1'b1, 2, 60));
     for (int slot = 0; slot < 3; slot++)
       set_shadow_sid(230, slot, random_wide());
-    send_stream(300, 10, 3);
+    send_stream(ring_span(300), 10, 3);
     background_stop = 0;
     fork
       event_background(80);
@@ -2456,7 +2478,7 @@ module molokai_tb;
       offsets_seen[n] = 0;
 
     for (int kind = 0; kind < 2; kind++)
-      for (int offset = 0; offset < 72; offset++) begin
+      for (int offset = 0; offset < ring_span(72); offset++) begin
         crossing_case(dest, 0, kind, offset);
         offsets_seen[kind]++;
       end
@@ -2465,7 +2487,7 @@ module molokai_tb;
         crossing_case(dest, 1, kind, offset);
         offsets_seen[2 + kind]++;
       end
-    for (int offset = 0; offset < 64; offset += 7)
+    for (int offset = 0; offset < ring_span(64); offset += 7)
       crossing_case(dest, 2, offset % 2, offset);
     $display("CHECK crossing: %0d core reset cases, %0d ring reset cases", offsets_seen[0] + offsets_seen[1],
              offsets_seen[2] + offsets_seen[3]);
@@ -2597,8 +2619,8 @@ module molokai_tb;
     release_first_access(read_dest, other_dest, RESET_CYCLES, 0.0);
     release_first_access(read_dest, other_dest, RESET_CYCLES, 5.0);
     release_first_access(read_dest, other_dest, RESET_CYCLES, 10.0);
-    release_first_access(read_dest, other_dest, 100, -15.0);
-    release_first_access(read_dest, other_dest, 100, 20.0);
+    release_first_access(read_dest, other_dest, ring_span(100), -15.0);
+    release_first_access(read_dest, other_dest, ring_span(100), 20.0);
     request_at_reset_entry(read_dest);
     result_around_read_end(read_dest);
     check_counters("after the last release");
@@ -2782,7 +2804,7 @@ module molokai_tb;
       #(period_ns * 0.1);
       at = core_cycle + 80;
       fall_ns = $realtime + (real'(at - core_cycle) + 0.4) * period_ns;
-      core_reset_start(100, at);
+      core_reset_start(ring_span(100), at);
       frame = new(8'd0, OPCODE_READ, STATUS_NEW, address, random_wide());
       frame.label = "read at reset entry";
       frame.not_before_ns = fall_ns + offsets[n] - 0.5 * ring_period_ns;
@@ -2831,6 +2853,15 @@ module molokai_tb;
       request = new(8'd0, OPCODE_READ, STATUS_NEW, address, random_wide());
       request.label = "read before a timed result";
       send_frame(request);
+      // The first read can follow a core reset's release closely enough to be refused while the ring still sees
+      // the reset; that is allowed for CORE_RESET_SEEN_NS, and the read is sent again.
+      for (int retry = 0; retry < 20 && !request.lost && request.status() == STATUS_CORE_RESET; retry++) begin
+        check(request.status_time <= core_reset_rise_ns + CORE_RESET_SEEN_NS,
+              $sformatf("CORE_RESET %0.1f ns after the core reset ended", request.status_time - core_reset_rise_ns));
+        request = new(8'd0, OPCODE_READ, STATUS_NEW, address, random_wide());
+        request.label = "read before a timed result, again after CORE_RESET";
+        send_frame(request);
+      end
       ring_accesses++;
       check(request.status() == STATUS_ACCEPTED, $sformatf("read before a timed result: %s", request.describe()));
       repeat (delay)
@@ -2933,7 +2964,8 @@ module molokai_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     seed_random(seed);
-    ring_period_ns = 5.0;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
+      ring_period_ns = 5.0;
     ring_phase_ns = 0.3;
     if (test_name == "crossing")
       ring_phase_ns = 0.05 + 0.25 * random_range(0, 19) + 0.001 * random_range(0, 140);
