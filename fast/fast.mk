@@ -83,22 +83,3 @@ fast_check_%: fast_sources
 fast_checks: fast_check_floorplan fast_check_pin_fault fast_check_scan_shift fast_check_scan_layout \
     fast_check_spares_fault fast_check_four_state fast_check_vt_share fast_check_utilization fast_check_clock_tree \
     fast_check_sram_gates fast_check_sram_gates_fault
-
-# BENCH PROBE
-# A diagnostic, not a test of the grade: the four bench runs that fail at 833 ps, on a copy of the grade's
-# sources whose bench has its stall phases and its bubble window's stream twice as long. Each run must pass,
-# which shows that they fail on the bench's lengths at the 6:1 clock ratio and not on the design. The bench
-# that sign-off runs stays as released.
-FAST_PROBE_DIR := $(FAST_DIR)/bench_probe
-FAST_PROBE_RUNS := stalls events punt no_repair
-
-.PHONY: fast_bench_probe
-fast_bench_probe: fast_sources
-	rm -rf $(FAST_PROBE_DIR) && mkdir -p $(FAST_PROBE_DIR) && cp -r $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_SRC)/model $(FAST_PROBE_DIR)/
-	patch -s -p1 --no-backup-if-mismatch -d $(FAST_PROBE_DIR) < fast/bench_probe.patch
-	for run in $(FAST_PROBE_RUNS); do \
-	    $(call simulate,molokai_tb,$(addprefix $(FAST_PROBE_DIR)/,$(SRAM_GATE_BENCH) $(RTL_FILES)) $(SRAM_GATE_MODELS) \
-	        +test=$$run +period_ns=0.833,$(FAST_PROBE_DIR)/$$run.log); \
-	    grep -E '^(BENCH|ERROR)|ring reads|held by the bubble' $(FAST_PROBE_DIR)/$$run.log | head -12; \
-	    grep -q '^BENCH PASS' $(FAST_PROBE_DIR)/$$run.log || exit 1; \
-	done

@@ -38,6 +38,10 @@ metal_function() {
 }
 step metal_function metal_function
 
+# THE BENCH AT A THIRD CLOCK RATIO
+# Every run of the metal database's bench on its RTL at 0.9 ns against the 5 ns ring clock.
+step bench_ratio make --no-print-directory bench_ratio BENCH_RATIO_DIR=build/ci/bench_ratio
+
 # MODEL SELF-CHECK
 step model make --no-print-directory model_check
 

@@ -63,6 +63,9 @@ step metal_vt_share make --no-print-directory check_vt_share $metal
 step metal_utilization make --no-print-directory check_utilization $metal
 step metal_clock_tree make --no-print-directory check_clock_tree $metal
 
+# The metal database's bench, every run, on its RTL with the core clock at 0.9 ns against the 5 ns ring clock.
+step bench_ratio make --no-print-directory bench_ratio
+
 # The grade's own checks run in its copy of the project, on its routed layout; its floorplan and scan check
 # holds it to the frozen block's routed die, pins and macros, and is seen to fail on a moved pin.
 step fast_floorplan make --no-print-directory fast_check_floorplan
