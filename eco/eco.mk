@@ -278,29 +278,42 @@ metal_eco: $(METAL_GDS_STAMP) $(METAL_ROUTE_IMAGE_STAMP) $(METAL_VIEWS_STAMP) $(
 # Every run that the metal database's configuration lists, on its bench and RTL, with the core clock at 0.9 ns
 # against the 5 ns ring clock: a ratio of 5.56 to 1, neither the frozen block's nor the 1.2 GHz grade's, so that
 # the bench's waits for ring traffic are seen to hold at a ratio that no release is built for. Each run must end
-# in BENCH PASS at that period; a run that crashes or prints no verdict fails.
+# in BENCH PASS at that period; a run that crashes or prints no verdict fails. BENCH_RATIO_BENCH (frozen, eco or
+# metal), BENCH_RATIO_PERIOD and BENCH_RATIO_SEED run another bench, ratio or seed the same way.
+BENCH_RATIO_BENCH ?= metal
 BENCH_RATIO_PERIOD ?= 0.9
 BENCH_RATIO_RING ?= 5.0
+BENCH_RATIO_SEED ?= 1
 BENCH_RATIO_DIR ?= $(BUILD)/bench_ratio
-BENCH_RATIO_CONFIG := eco/metal_design.json
+bench_ratio_src_frozen := .
+bench_ratio_src_eco = $(ECO_SRC)
+bench_ratio_src_metal = $(METAL_ECO_SRC)
+bench_ratio_config_frozen := design.json
+bench_ratio_config_eco := eco/design.json
+bench_ratio_config_metal := eco/metal_design.json
+bench_ratio_rtl_frozen = $(RTL_FILES)
+bench_ratio_rtl_eco = $(shell cat $(ECO_RTL_LIST))
+bench_ratio_rtl_metal = $(shell cat $(METAL_ECO_RTL_LIST))
+BENCH_RATIO_CONFIG = $(bench_ratio_config_$(BENCH_RATIO_BENCH))
 BENCH_RATIO_RUNS = $(shell python3 -c "import json, sys; \
     print(' '.join(a[6:] for a in json.load(open('$(BENCH_RATIO_CONFIG)'))['bench']['plusargs'] if a.startswith('+test=')))")
-BENCH_RATIO_FILES = $(addprefix $(METAL_ECO_SRC)/,model/molokai_model_pkg.sv tb/molokai_tb_pkg.sv tb/molokai_tb.sv) \
-    $(shell cat $(METAL_ECO_RTL_LIST)) $(MACRO_MODELS) tb/macros/icg_cell.v
+BENCH_RATIO_FILES = $(addprefix $(bench_ratio_src_$(BENCH_RATIO_BENCH))/,model/molokai_model_pkg.sv tb/molokai_tb_pkg.sv \
+    tb/molokai_tb.sv) $(bench_ratio_rtl_$(BENCH_RATIO_BENCH)) $(MACRO_MODELS) tb/macros/icg_cell.v
 
 .PHONY: bench_ratio
-bench_ratio: metal_eco_sources
+bench_ratio: eco_sources metal_eco_sources
 	rm -rf $(BENCH_RATIO_DIR) && mkdir -p $(BENCH_RATIO_DIR)
+	@test -n "$(BENCH_RATIO_CONFIG)" || { echo "BENCH_RATIO_BENCH is frozen, eco or metal"; exit 1; }
 	@test -n "$(strip $(BENCH_RATIO_RUNS))" || { echo "no bench runs listed in $(BENCH_RATIO_CONFIG)"; exit 1; }
-	@failed=0; for run in $(BENCH_RATIO_RUNS); do \
+	@failed=0; period=$$(printf '%.3f' $(BENCH_RATIO_PERIOD)); for run in $(BENCH_RATIO_RUNS); do \
 	    log=$(BENCH_RATIO_DIR)/$$run.log; \
 	    $(call simulate,molokai_tb,$(BENCH_RATIO_FILES) +test=$$run +period_ns=$(BENCH_RATIO_PERIOD) \
-	        +ring_period_ns=$(BENCH_RATIO_RING),$$log); \
-	    if grep -q '^RUN .* period $(BENCH_RATIO_PERIOD)00 ns' $$log && grep -q '^BENCH PASS' $$log; then \
-	        echo "bench at $(BENCH_RATIO_PERIOD) ns against $(BENCH_RATIO_RING) ns, test=$$run: pass ($$(grep -m1 '^SUMMARY' $$log))"; \
+	        +ring_period_ns=$(BENCH_RATIO_RING) +seed=$(BENCH_RATIO_SEED),$$log); \
+	    what="$(BENCH_RATIO_BENCH) bench at $(BENCH_RATIO_PERIOD) ns against $(BENCH_RATIO_RING) ns, seed $(BENCH_RATIO_SEED), test=$$run"; \
+	    if grep -q "^RUN $$run seed $(BENCH_RATIO_SEED) period $$period ns$$" $$log && grep -q '^BENCH PASS' $$log; then \
+	        echo "$$what: pass ($$(grep -m1 '^SUMMARY' $$log))"; \
 	    else \
-	        echo "bench at $(BENCH_RATIO_PERIOD) ns against $(BENCH_RATIO_RING) ns, test=$$run: FAIL"; \
-	        grep -m5 -E '^(ERROR|SUMMARY)' $$log; failed=$$((failed + 1)); \
+	        echo "$$what: FAIL"; grep -m5 -E '^(ERROR|SUMMARY)' $$log; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
-	echo "bench at a third ratio: $$failed of $(words $(BENCH_RATIO_RUNS)) runs failed"; test $$failed -eq 0
+	echo "bench at $(BENCH_RATIO_PERIOD) ns: $$failed of $(words $(BENCH_RATIO_RUNS)) runs failed"; test $$failed -eq 0
