@@ -317,3 +317,24 @@ bench_ratio: eco_sources metal_eco_sources
 	    fi; \
 	done; \
 	echo "bench at $(BENCH_RATIO_PERIOD) ns: $$failed of $(words $(BENCH_RATIO_RUNS)) runs failed"; test $$failed -eq 0
+
+# PORT TRACES OF THE BENCH
+# The same runs as bench_ratio, each with every port of the design dumped, and one digest of the dump's value
+# changes (its header left out) per run: equal digests from two checkouts mean that the runs drove and saw the
+# same values at the same times. The dumps are removed once digested.
+.PHONY: bench_trace
+bench_trace: eco_sources metal_eco_sources
+	rm -rf $(BENCH_RATIO_DIR) && mkdir -p $(BENCH_RATIO_DIR)
+	@test -n "$(strip $(BENCH_RATIO_RUNS))" || { echo "no bench runs listed in $(BENCH_RATIO_CONFIG)"; exit 1; }
+	@failed=0; for run in $(BENCH_RATIO_RUNS); do \
+	    log=$(BENCH_RATIO_DIR)/$$run.log; dump=$(BENCH_RATIO_DIR)/$$run.vcd; \
+	    $(call simulate,port_trace_tb,scripts/port_trace_tb.sv $(BENCH_RATIO_FILES) +test=$$run \
+	        +period_ns=$(BENCH_RATIO_PERIOD) +ring_period_ns=$(BENCH_RATIO_RING) +seed=$(BENCH_RATIO_SEED) \
+	        +port_trace=$$dump,$$log); \
+	    if grep -q '^BENCH PASS' $$log && grep -q 'enddefinitions' $$dump; then \
+	        echo "$(BENCH_RATIO_BENCH) bench at $(BENCH_RATIO_PERIOD) ns, seed $(BENCH_RATIO_SEED), test=$$run: ports $$(sed '1,/enddefinitions/d' $$dump | sha256sum | cut -c1-16)"; \
+	    else \
+	        echo "$(BENCH_RATIO_BENCH) bench at $(BENCH_RATIO_PERIOD) ns, test=$$run: FAIL (no verdict or no dump)"; failed=$$((failed + 1)); \
+	    fi; \
+	    rm -f $$dump; \
+	done; test $$failed -eq 0
