@@ -710,8 +710,9 @@ the plan's budgets, power scaling and path slacks at 833 ps were recomputed
 and hold. The faults were in the plan's premises. F1 to F5 are fixed in the
 grade's configuration, constraints and flow; F6 to F9 in the documents. The
 runs that cover them are R17 to R19 (*R17 to R19: the 1.2 GHz speed grade*) and the
-release 1.5 run. The bench runs named here pass at 833 ps except the four
-that the grade's record lists, which fail on the bench's own lengths.
+release 1.5 run. The bench runs named here pass at 833 ps; four of them
+failed in release 1.5 on the bench's own lengths, until the bench sized its
+waits for ring traffic in ring time (B1, release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -760,8 +761,9 @@ that the grade's record lists, which fail on the bench's own lengths.
        crosses, since every crossing signal is a level held until the other
        side answers.
      - ``test=core_reset``, ``test=ring_reset`` and ``test=crossing`` at
-       833 ps (runs R17 to R19); the four runs that fail at 6:1 do so on
-       lengths of the bench's, shown by ``make fast_bench_probe``
+       833 ps (runs R17 to R19, and R21 with their sweeps and resets sized in
+       ring time); the four runs that failed at 6:1 in release 1.5 did so on
+       lengths of the bench's (B1)
    * - F4
      - An east pin moved one track no longer meets the traffic manager's
        pin, and a floorplan check that holds pin sides only would pass it.
@@ -811,3 +813,70 @@ that the grade's record lists, which fail on the bench's own lengths.
      - minor
      - It names the frozen block's die.
      - The locked limits
+
+Waits for ring traffic
+======================
+
+Release 1.5's grade was the first configuration whose bench runs at another
+ratio of ``clk`` to ``ring_clk`` than 5:1, and four of its runs failed at
+6:1 (run R19). For release 1.6 the bench was read for every length that
+waits for ring traffic, and for every check whose outcome rests on the order
+in which the bench's threads draw their random numbers. B1 to B3 are fixed
+in the bench (``tb/``) and in the late changes' bench patch, and covered by
+the runs of record R21 (*R21: the bench's waits in ring time*) at 5:1, 6:1
+and 5.56:1. None of them is a fault of the design: at no ratio did a longer
+wait show one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The bench counted its waits for ring traffic in core cycles. At 833 ps
+       against 5 ns a stall phase of ``test=stalls`` (150 packets, 135 cycles
+       of ``s_axis_tready`` low) lasts 112 ns and holds two ring reads where
+       it asks for four, and the bubble window of ``test=events``, ``punt``
+       and ``no_repair`` sends 100 packets that end before the ring read's
+       bubble, which comes 103 cycles after the stream starts. Four runs
+       failed at 6:1 and ``test=stalls`` at 5.56:1.
+     - serious
+     - Every such length (stall phases, bubble-window streams, gaps around
+       ring accesses, mid-traffic table writes, the ring-reset stream, the
+       crossing sweeps, resets that a ring access falls inside) is written
+       for 1 ns against 5 ns and stretched to the same ring time at the
+       run's two periods, never below the number written, so that at 5:1
+       each is release 1.4's. No check was removed or loosened.
+     - Sign-off's bench check of ``molokai_fast`` at 833 ps, every run;
+       ``make bench_ratio`` at 0.9 ns, every run of the metal bench; the
+       1.0 GHz runs, whose logs are unchanged
+   * - B2
+     - The late changes' workload asks for at least 100 repaired and
+       forwarded packets in its stream, but the count follows the random
+       toggles of the six lists' egress next hops: 111 at 1.0 GHz, 99 at
+       833 ps in the project's simulator and 122 in sign-off's, and 26 of
+       180 seeds over three ratios below 100. The bench's threads draw from
+       one random sequence and take turns by time, so another ratio, or
+       another order of two threads woken in the same time step, gives the
+       toggles other draws.
+     - medium
+     - The workload's background events keep at most two of the six egress
+       next hops down at a time, with the same draws, so that most of those
+       lists' packets are forwarded by the stream's construction.
+     - ``test=workload`` of the punt and metal benches at the three ratios
+       and over 60 seeds at each (146 to 214 forwarded, run R21)
+   * - B3
+     - With the reset at a request's claim stretched to the same ring time
+       (121 cycles at 833 ps), the next read of ``test=back_to_back`` left
+       so soon after the release that the ring still saw the reset and
+       answered CORE_RESET, which the ports document allows for 40 ns; the
+       bench took it for a failed read.
+     - minor
+     - That read is sent again after a CORE_RESET answer, with the check
+       that the answer came within 40 ns of the release.
+     - ``test=back_to_back`` at 833 ps and 0.9 ns; at 1.0 GHz the first
+       read is accepted as before

@@ -1508,15 +1508,15 @@ and Resets and their lengths, checked again:
 Every bench run of the grade is at 833 ps with the ring clock at 5 ns
 (``fast/design.json`` gives sign-off the period), so the workload's
 activity, the reset lengths and the 6:1 ratio are the grade's. The reset and
-crossing runs (``test=core_reset``, ``ring_reset`` and ``crossing``) pass at
-833 ps. Four runs fail on lengths that the released bench counts in core
-cycles, not on the design: ``test=stalls`` asks for four ring reads in a
-135-cycle stall phase, which at 833 ps lasts 112 ns and holds two, and one
-window each in ``test=events``, ``punt`` and ``no_repair`` sends 100 packets
-that end before a ring read's bubble, which now comes some 103 cycles after
-the stream starts. With those lengths doubled in a copy of the bench all four
-pass at 833 ps (``make fast_bench_probe``, run R19). The released bench stays
-as it is, so the four runs and the checks that need them stay open.
+crossing runs (``test=core_reset``, ``ring_reset`` and ``crossing``) passed
+at 833 ps from the start. In release 1.5 four runs failed on lengths that the
+bench counted in core cycles, not on the design: ``test=stalls`` asked for
+four ring reads in a 135-cycle stall phase, which at 833 ps lasts 112 ns and
+holds two, and one window each in ``test=events``, ``punt`` and
+``no_repair`` sent 100 packets that ended before a ring read's bubble, which
+comes some 103 cycles after the stream starts (run R19). From release 1.6 the
+bench sizes those waits in ring time (section Verification), and every run
+passes at 833 ps.
 
 Floorplan
 ---------
@@ -1543,6 +1543,95 @@ with it, so about 63 mW at 1.2 GHz before any upsizing. The grade draws
 design cells take 9,335.0 um2 (9,302.6 at 1.0 GHz) against the plan's 11,000,
 59.84% of the core routed (59.75% at 1.0 GHz) and 60.36% in sign-off's count
 with the spares, where the plan allowed about 63.8%.
+
+Verification
+============
+
+The bench drives the ports cycle by cycle and checks every packet, ring
+answer and counter against the reference model. Each configuration lists its
+runs (``+test=`` ...); the sign-off command runs each with seed 1 at the
+periods that the configuration's design file states, and a run passes only
+with no error and at least one packet checked.
+
+Waits for ring traffic
+----------------------
+
+``ring_clk`` is asynchronous to ``clk`` and keeps its own period, 5 ns, while
+the core clock is 1 ns in the three 1.0 GHz databases and 833 ps in the
+grade. A length that has to cover ring traffic therefore cannot be counted in
+core cycles alone: at 833 ps a stall phase of 150 packets lasted 112 ns and
+held two ring reads where it asks for four, and a stream of 100 packets ended
+before a ring read's bubble (run R19). Each such length is written as its
+core-cycle count at 1 ns against 5 ns, *n*, and the bench stretches it to
+
+   max(*n*, ceil(*n* x (*T*\ :sub:`ring` / *T*\ :sub:`core`) / 5))
+
+core cycles, with *T*\ :sub:`core` from ``+period_ns`` and
+*T*\ :sub:`ring` from ``+ring_period_ns`` (5 ns unless given), both taken in
+whole picoseconds. It spans at least the ring time that *n* spans at 5:1 and
+never fewer core cycles than *n*, and at 5:1 it is *n*, so the 1.0 GHz runs
+drive exactly the stimulus of release 1.5. The lengths stretched this way:
+
+* a stall phase of ``test=stalls`` (150 packets; 181 at 833 ps, 167 at
+  0.9 ns), which must hold at least four ring reads;
+* the stream of a bubble window (100 packets; 121 and 112) and the first
+  pass's event after it (120 cycles), which must meet a ring read's bubble;
+* the gaps before and after a ring read against lookups (60 and 40 cycles)
+  and around a table write against a packet in every cycle (60 and 60);
+* the epoch flips' streams (100 packets) and their offsets (10 to 79
+  cycles), the traffic kept queued across a shadow write (200 packets) and
+  its lead (20), and the stream across the mid-traffic protection and
+  adjacency writes (60 packets, 150 and 50 cycles);
+* the stream across the eight ring resets of ``test=ring_reset`` (300
+  packets);
+* the sweeps of a core reset over every core cycle of a request and its
+  acknowledge (72 offsets) and of both resets together (offsets below 64);
+* the resets that a ring access has to fall inside: the long core reset of
+  ``test=core_reset`` (300 cycles) with its check window, the longer resets
+  at a release and the reset at a request's claim (100 cycles each).
+
+Lengths that wait on core events alone (latencies, skid depths, event
+offsets around a check, ``m_axis_tready`` scripts, spacing of the
+background events) stay in core cycles. Time-outs that bound a drain stay as
+they are; each is at least ten times the wait it bounds at 6:1.
+
+Clock ratios
+------------
+
+The bench runs at three ratios of the two clocks:
+
+* 5:1, the three 1.0 GHz configurations in sign-off;
+* 6:1 (833 ps against 5 ns), the 1.2 GHz grade in sign-off, its gate
+  simulations, coverage and mutant draw included;
+* 5.56:1 (0.9 ns against 5 ns), a ratio that no release is built for:
+  every run of the metal database's bench on its RTL, ``make bench_ratio``,
+  a step of ``make signoff`` and of CI.
+
+Repaired packets in the late changes' workload
+----------------------------------------------
+
+The late changes' workload asks for at least 30 punted and at least 100
+repaired and forwarded packets in its stream of 1,200. Whether a packet to
+one of the six standard lists with a down primary is forwarded depends on
+its list's egress next hop at the recheck, which the stream's background
+events toggle. Left to a random walk, about half of those hops are down at a
+time and the count lies near 112 with a spread of about 15: 111 at 1.0 GHz,
+99 at 833 ps in the project's simulator and 122 in sign-off's, and 26 of 180
+seeds over the three ratios below 100 (run R21). The bench's threads draw
+from one random sequence in turn, so another ratio, or another order of two
+threads woken in the same picosecond, gives the toggles other draws. At
+833 ps both simulators put the half period at 417 ps, and once in every
+1,250 core cycles a core drive point, where the bench draws the idle lanes'
+words, falls on the picosecond of a ring edge, where the ring's threads
+draw; at 1 ns the two never meet (at 0.9 ns, once in 25 cycles).
+
+The late changes' workload therefore keeps at most two of the six egress next
+hops down at a time: a toggle that would take a third down brings the first
+down hop up instead, with the same draws. Since the lists' packets are drawn
+before the stream and independently of the toggles, at least two thirds of
+them, about 150 of about 225, are forwarded whatever the draws; over the same
+180 seeds the count lies between 146 and 214. The frozen block's bench, which
+has no such check, keeps its workload unchanged.
 
 Figures and their runs
 ======================
