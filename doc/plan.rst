@@ -1570,7 +1570,8 @@ core cycles, with *T*\ :sub:`core` from ``+period_ns`` and
 *T*\ :sub:`ring` from ``+ring_period_ns`` (5 ns unless given), both taken in
 whole picoseconds. It spans at least the ring time that *n* spans at 5:1 and
 never fewer core cycles than *n*, and at 5:1 it is *n*, so the 1.0 GHz runs
-drive exactly the stimulus of release 1.5. The lengths stretched this way:
+drive exactly the stimulus of release 1.5 (the late changes' workload aside,
+below). The lengths stretched this way:
 
 * a stall phase of ``test=stalls`` (150 packets; 181 at 833 ps, 167 at
   0.9 ns), which must hold at least four ring reads;
@@ -1593,7 +1594,9 @@ drive exactly the stimulus of release 1.5. The lengths stretched this way:
 Lengths that wait on core events alone (latencies, skid depths, event
 offsets around a check, ``m_axis_tready`` scripts, spacing of the
 background events) stay in core cycles. Time-outs that bound a drain stay as
-they are; each is at least ten times the wait it bounds at 6:1.
+they are, well above the waits that they bound at 6:1 (3,000 cycles for a
+bubble window's pass of a few hundred, 200,000 for the workload's stream of
+about 16,000).
 
 Clock ratios
 ------------

@@ -247,8 +247,32 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 9,523.6, 9,528.5, 9,528.5 and 9,556.0 (spares included)
 
+   * - R21
+     - 7fc3ba7 to 4e5a230
+     - bench only: waits for ring traffic sized in ring time, the late changes' workload churn bounded; every
+       run of the three benches at 1.0 ns, 833 ps and 0.9 ns (33 of 33 at each; 33, 22 and 30 before), the
+       1.0 ns port traces equal to release 1.5's but the late changes' workloads; sign-off's function checks
+       pass on the grade at 833 ps
+     - unchanged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R22
+     - 4989c51
+     - 1.2 GHz grade: whole sign-off on the new bench with ``--record``, on R19's layout
+     - 53,457 (spares apart)
+     - +42.6
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 9,335.0
+
 ``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R14's
-layouts of the three configurations and on R19's layout of the 1.2 GHz grade.
+layouts of the three configurations and, from R22, on R19's layout of the 1.2 GHz grade.
 
 Records
 -------
@@ -275,3 +299,4 @@ Records
    release_1_4
    r17_fast_grade
    release_1_5
+   r21_bench_ring_time

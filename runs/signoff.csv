@@ -42,7 +42,7 @@ molokai_fast,exceptions,7
 molokai_fast,hold_slack_ns,0.006843
 molokai_fast,max_delays_ns,0.833
 molokai_fast,period_ns,0.833
-molokai_fast,power_mw,61.8224
+molokai_fast,power_mw,61.8223
 molokai_fast,setup_slack_ns,0.042554
 molokai_fast,synth_cells,45996
 molokai_fast,timed_endpoints,86654

@@ -23,7 +23,9 @@ a clock gate enabled by exactly the macro's chip enable. The release 1.3 commit 
 
 Release 1.5 adds a fourth database, `molokai_fast`: the metal configuration's function synthesized and laid
 out afresh at 1.2 GHz (833 ps) in the frozen block's die, pins and macro places, so that the DPU floorplan
-takes either block, in `build/fast/layout/`. The ring clock stays at 200 MHz.
+takes either block, in `build/fast/layout/`. The ring clock stays at 200 MHz. Release 1.6 changes only
+the bench: its waits for ring traffic are sized in ring time, so that it holds at any ratio of the two
+clocks, and on it the grade is signed off.
 
 ![The 1.2 GHz grade's routed layout, from the release 1.5 run: the same die, pins and SRAM strip](doc/images/molokai_fast_routed.png)
 
@@ -44,10 +46,12 @@ Figures are sign-off's, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and e
 noted. They come from run R14 at commit 48a2180
 ([runs/r14_sram_clock_gating.rst](runs/r14_sram_clock_gating.rst)), which the release runs R15 of commit
 a584e0a (release 1.3) and R16 of commit 3591a58 (release 1.4) reproduced exactly. The 1.2 GHz grade's
-column comes from run R19 at commit b21fced, recorded with `--record`
-([runs/r17_fast_grade.rst](runs/r17_fast_grade.rst)); its clock and every bench run are at 833 ps, and
-its rate in Gb/s is 1.2 times the bench's bits-per-cycle figure. The release run R20 of commit 2c7fc90
-(release 1.5) reproduced all four columns.
+column comes from run R19 at commit b21fced ([runs/r17_fast_grade.rst](runs/r17_fast_grade.rst)), whose
+layout run R22 at commit 4989c51 signed off on the release 1.6 bench and recorded again with `--record`
+(every figure R19's but power, 61.8223 against 61.8224 mW;
+[runs/r21_bench_ring_time.rst](runs/r21_bench_ring_time.rst)); its clock and every bench run are at
+833 ps, and its rate in Gb/s is 1.2 times the bench's bits-per-cycle figure. The release run R20 of commit
+2c7fc90 (release 1.5) reproduced all four columns.
 
 | target | limit | frozen | punt ECO | metal ECO | 1.2 GHz grade |
 |---|---|---|---|---|---|
@@ -66,7 +70,7 @@ its rate in Gb/s is 1.2 times the bench's bits-per-cycle figure. The release run
 | placed cells | about 50,000 (first estimate), planned at about 53,400 with the skid at its smallest depth | 53,357 with the spares apart: 46,030 synthesized, 49,935 placed before the tree, 1,872 hold cells | 53,394: 39 added, 2 removed | 53,394 and 58 used spares | 53,457 with the spares apart: 45,996 synthesized |
 | ECO size | punt: at most 54 cells added and 162 nets rerouted; metal: no cell added, at most 228 nets rerouted | not applicable | 39 added, 2 removed, 0 moved or resized, 76 nets rerouted | 0 added, removed, moved or resized; 58 spares used, 129 nets rerouted | not applicable |
 | design cell area, spares apart (used spares counted) | the grade: at most 11,000 um2 | 9,302.6 um2 | 9,307.5 um2 | 9,314.4 um2 | 9,335.0 um2 |
-| bench at the grade's period | every run passes | all 10 runs at 1.0 GHz | all 11 | all 12 | 8 of 12 pass at 833 ps; 4 fail on the bench's own lengths at the 6:1 clock ratio (open) |
+| bench at the grade's period | every run passes | all 10 runs at 1.0 GHz | all 11 | all 12; all 12 at 0.9 ns as well | all 12 at 833 ps (8 of 12 in release 1.5, on the bench's own lengths at 6:1) |
 
 The power figures are estimates: the kit's macro model charges a clock edge with the macro disabled, so the
 40 mW saved is a figure of that model, and a compiled SRAM that gates its clock inside on chip enable would
@@ -112,21 +116,22 @@ primary check moved, counters read during traffic, the late resend after a core 
 first `s_axis_tready` drop, and every row of the ports document's section Where requests meet. Release
 1.5 adds the 1.2 GHz grade: its configuration and patches, its layout in the frozen die, pins and macro
 places with no RTL change, the own checks of the frozen block on it, its floorplan check against the frozen
-layout with a pin fault, its CI steps, its specification section, review rows F1 to F9 and run records.
+layout with a pin fault, its CI steps, its specification section, review rows F1 to F9 and run records. Release 1.6 sizes the
+bench's waits for ring traffic in ring time (every length unchanged at 5:1, so the 1.0 GHz runs drive the
+same port values), bounds the late changes' workload churn so that its repaired count holds by
+construction, runs the metal bench at a third ratio in `make signoff` and CI (`make bench_ratio`), and adds
+the specification's Verification section, review rows B1 to B3 and record R21.
 
-Open, in [signoff/pending](signoff/pending) with their figures: on the 1.2 GHz grade, four bench runs
-fail at 833 ps, `test=stalls` (its stall phases count ring reads in core cycles and ask for four where
-112 ns hold two) and one window each of `test=events`, `punt` and `no_repair` (100 packets end before a ring
-read's bubble, which now comes 103 cycles after the stream starts); the gate simulations of those runs, and
-the coverage and mutant draws, which need every run to pass, fail with them; the project's SRAM gate
-checks pass on the grade at 833 ps but their runs' bench verdicts fail the same way (and the workload's
-stream forwards 99 repaired packets in the simulator where the bench asks for 100). With the stall phases
-and the bubble stream twice as long in a copy of the bench, all four runs pass at 833 ps
-(`make fast_bench_probe`); the released bench is not changed. Also on the grade: at placement the scan
+Open, in [signoff/pending](signoff/pending) with their figures, and below. On the 1.2 GHz grade: at placement the scan
 outputs in the functional mode miss the plan's bar of -42 ps (-57.7 ps), which the tree stage's repair
 mends. On the 1.0 GHz databases: the spares take 2.96% of the placed cells
 by count and 2.38% by area against a budget of 2%; two control mutants (104 and 105) survive and change
-nothing at the ports. Also
+nothing at the ports (the grade's draw leaves the same two). The bench's threads draw from one random
+sequence: at 833 ps and 0.9 ns, where a core drive point and a ring edge fall on the same picosecond once
+in 1,250 and once in 25 core cycles, the order of the two threads is the simulator's, so the project's
+simulator and sign-off's drive different draws at those periods after the first such step (every run
+passes in both, and the workload's repaired count no longer rests on its draws; this cause comes from the
+edge arithmetic and the runs, not from a draw-by-draw trace, run R21). Also
 open: the plan's M8 mesh over the macros was not built (doc/integration.rst says why). The liveness window
 tests move u by grown packets ahead of the primary check by 1 to 4 cycles only (one stall for each grown
 packet, and the check is in stage 3), and by grown packets after the recheck by 1 to 5; a ring bubble
@@ -150,7 +155,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks of the three configurations and the grade's lock, design and bench checks, the grade's placement, placed equivalence, early sign-off and floorplan check with its pin fault, the model's self-check, the SRAM clock gate checks and their fault, synthesis through legal placement, the floorplan and scan check, its spare fault, the equivalence proof of the placed netlist, and the early sign-off |
+| `make ci` | the test command: sign-off function checks of the three configurations and the grade's lock, design and bench checks, the metal bench at 0.9 ns, the grade's placement, placed equivalence, early sign-off and floorplan check with its pin fault, the model's self-check, the SRAM clock gate checks and their fault, synthesis through legal placement, the floorplan and scan check, its spare fault, the equivalence proof of the placed netlist, and the early sign-off |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make place_report` | floorplan, power grid, taps, scan swap, placement, stitching, the macros' clock gates and the spare islands, with a timing summary |
 | `make equivalence_placed` | the placed netlist with its scan chains proved equal to the RTL |
@@ -159,9 +164,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is th
 | `make metal_eco` | the second late change: twice-patched sources, their synthesis onto the spares and as usual, the metal stage and its hold stage on the punt database, GDS, picture, views and equivalence proof, in `build/metal_eco/` |
 | `make fast` | the 1.2 GHz grade: its patched copy of the project, synthesis at 833 ps, the whole flow to GDS, picture and views, in `build/fast/` (`make fast_place`, `fast_equivalence_placed` and `fast_route` stop earlier) |
 | `make fast_check_NAME`, `make fast_check_floorplan`, `make fast_check_pin_fault` | an own check of the frozen block run in the grade's copy on its layout; the floorplan and scan check against the frozen layout's die, pins and macros, and its fault with `clk` moved one track |
-| `make fast_bench_probe` | a diagnostic: the four bench runs that fail at 833 ps, on a copy of the bench with its stall phases and bubble stream twice as long |
+| `make bench_ratio` | every run of the metal database's bench on its RTL at 0.9 ns against the 5 ns ring clock; `BENCH_RATIO_BENCH` (frozen, eco or metal), `BENCH_RATIO_PERIOD` and `BENCH_RATIO_SEED` run another bench, period or seed |
+| `make bench_trace` | the same runs with every port dumped, one digest of the port values per run, to compare two checkouts |
 | `make views` | the hand-off views of the four databases: netlist with scan, abstract LEF, Liberty and SPEF for the slow and fast corners, SDC for each mode, the scan chain order and the spare list |
-| `make signoff` | the four databases from the sources to GDS and views, the `signoff` command on the four configurations and the project's own checks on the four layouts (scan shift, floorplan and scan with the spares on the routed layout, the spare fault, four-state reset, SLVT share, outline, clock tree, and the SRAM clock gate checks with their fault) |
+| `make signoff` | the four databases from the sources to GDS and views, the `signoff` command on the four configurations and the project's own checks on the four layouts (scan shift, floorplan and scan with the spares on the routed layout, the spare fault, four-state reset, SLVT share, outline, clock tree, and the SRAM clock gate checks with their fault), and the metal bench at 0.9 ns |
 | `make hold_margin` | the hold slack lost from the repair's estimates to sign-off's extraction, by endpoint class, and the margins that follow |
 | `make check_sram_gates`, `make check_sram_gates_fault` | the SRAM clock gate checks on the RTL (workload, stall and shift runs), and their fault on a copy with one wrapper's enable tied high |
 | `make hold_cells`, `make sram_paths`, `make scan_enable_report` | reports on the routed layout: hold cells by endpoint class, the worst paths at the SRAMs and their gates' enables, the scan enable's arrivals |
