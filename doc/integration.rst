@@ -77,7 +77,8 @@ and chain order are its own, and of its 93 spare islands 92 stand where the froz
 (``spare_01_02``) a little apart, so its chain order file, spare list and timing views must be taken from
 its folder. Its SDC is ``build/fast/src/constraints/molokai.sdc``: the frozen one
 with ``clk`` at 833 ps and every crossing bounded to 833 ps. Its 15 chains on ``clk`` have 1,089 or 1,090
-flops, chain 15 has 209, and all 1,581 spares are free.
+flops, chain 15 has 209, and all 1,581 spares are free. The grade is signed off from release 1.6, whose
+bench holds at its 6:1 clock ratio (run R22); in release 1.5 four of its bench runs were open.
 
 Clocks
 ------

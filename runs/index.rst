@@ -271,6 +271,18 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 9,335.0
 
+   * - R23
+     - e83935e
+     - release 1.6: the bench's waits in ring time; clean ``make signoff`` of the four with ``--release``:
+       SIGNOFF PASS on all four, 42 steps passed, every routed DEF equal to R20's
+     - 53,357, 53,394, 53,394 and 53,457 (spares apart)
+     - +132.6, +132.2, +131.4 and +42.6
+     - 0
+     - +7.2, +7.3, +7.3 and +6.8 (FF)
+     - 0
+     - 0
+     - 9,523.6, 9,528.5, 9,528.5 and 9,556.0 (spares included)
+
 ``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R14's
 layouts of the three configurations and, from R22, on R19's layout of the 1.2 GHz grade.
 
@@ -300,3 +312,4 @@ Records
    r17_fast_grade
    release_1_5
    r21_bench_ring_time
+   release_1_6

@@ -226,7 +226,14 @@ toggle that would take a third down brings the first down hop up instead. The li
 before the stream and independently of the toggles, so at least four sixths of them are forwarded in any
 draw, about 150 of 225, by construction; the punted count, from lists 6 and 10 and the toggles, lies
 between 92 and 150 after. Seed 1 gives 168 repaired and forwarded at 1.0 ns, 179 at 833 ps and 180 at
-0.9 ns. The frozen block's workload has no such check and is unchanged.
+0.9 ns. The frozen block's workload has no such check and is unchanged. The spacing of the background
+events, 64 core cycles, does not set the count: the stream takes about the same core cycles at each ratio
+(15,808 at 833 ps) and about 260 events, so it stays in core cycles.
+
+This changes the late changes' workload at 1.0 ns as well, in the churn of its background events and
+nothing else: sign-off's bench, coverage and mutant figures of ``molokai_eco`` and ``molokai_metal_eco``
+equal R20's, and their power moves in the fourth decimal (below). It is the one place where the 1.0 GHz
+stimulus is not release 1.5's, and the one line of the late changes' bench patches that changes.
 
 Sign-off on the new bench
 -------------------------

@@ -50,8 +50,8 @@ column comes from run R19 at commit b21fced ([runs/r17_fast_grade.rst](runs/r17_
 layout run R22 at commit 4989c51 signed off on the release 1.6 bench and recorded again with `--record`
 (every figure R19's but power, 61.8223 against 61.8224 mW;
 [runs/r21_bench_ring_time.rst](runs/r21_bench_ring_time.rst)); its clock and every bench run are at
-833 ps, and its rate in Gb/s is 1.2 times the bench's bits-per-cycle figure. The release run R20 of commit
-2c7fc90 (release 1.5) reproduced all four columns.
+833 ps, and its rate in Gb/s is 1.2 times the bench's bits-per-cycle figure. The release runs R20 of commit
+2c7fc90 (release 1.5) and R23 of commit e83935e (release 1.6) reproduced all four columns.
 
 | target | limit | frozen | punt ECO | metal ECO | 1.2 GHz grade |
 |---|---|---|---|---|---|
@@ -80,15 +80,23 @@ The SRAM macros have typical timing views only, so every path through them is an
 
 ## Status
 
+Release 1.6 is commit e83935e. It changes only the bench: its waits for ring traffic are sized in ring
+time, so that it holds at any ratio of the two clocks, and the late changes' workload bounds its churn
+so that its count of repaired packets holds by construction (record R21,
+[runs/r21_bench_ring_time.rst](runs/r21_bench_ring_time.rst)). `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of it (run R23, [runs/release_1_6.rst](runs/release_1_6.rst)) gave SIGNOFF PASS with the
+release bars on all four configurations, the 1.2 GHz grade included, nothing held open, and every own
+check and the metal bench at 0.9 ns passed (42 steps passed, 0 failed). The four routed DEFs are byte for
+byte release 1.5's and the GDS files equal apart from header dates. Against R20 the 1.0 GHz sign-off
+figures are equal but for the RTL simulation's run time and, on the two late changes, power in its fourth
+decimal from their workload's churn; the grade adds its coverage and mutant figures.
+
 Release 1.5 is commit 2c7fc90, with the 1.2 GHz grade. `make signoff SIGNOFF_ARGS=--release` from a clean
 checkout of it (run R20, [runs/release_1_5.rst](runs/release_1_5.rst)) gave SIGNOFF PASS with the release
 bars on the three 1.0 GHz configurations, whose routed DEFs are byte for byte release 1.4's and GDS files
-equal apart from header dates, and every own check passed on their layouts. The grade is not signed off:
-its layout meets timing at 833 ps at every corner in both modes and every other target, and every own
-check but one passes on it, but four of the released bench's twelve runs fail at 833 ps against the 5 ns
-ring clock on lengths that the bench counts in core cycles, so its sign-off reads FAIL under the release
-bars (SIGNOFF OPEN without them, run R19) and its SRAM gate check step fails on the same bench verdicts
-(39 steps passed, 2 failed; see Open). Its routed DEF in the release run is byte for byte R19's.
+equal apart from header dates; the grade was not signed off then, since four of that bench's twelve runs
+failed at 833 ps against the 5 ns ring clock on lengths that it counted in core cycles (39 steps passed,
+2 failed).
 
 Release 1.4 is commit 3591a58. It added tests for the rules of the ports document that no test reached,
 and changes neither the RTL nor the layout. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
@@ -131,7 +139,9 @@ sequence: at 833 ps and 0.9 ns, where a core drive point and a ring edge fall on
 in 1,250 and once in 25 core cycles, the order of the two threads is the simulator's, so the project's
 simulator and sign-off's drive different draws at those periods after the first such step (every run
 passes in both, and the workload's repaired count no longer rests on its draws; this cause comes from the
-edge arithmetic and the runs, not from a draw-by-draw trace, run R21). Also
+edge arithmetic and the runs, not from a draw-by-draw trace, run R21). The late changes' workload at
+1.0 GHz is not release 1.5's stimulus, since its churn is now bounded; every other 1.0 GHz run drives
+release 1.5's port values, and the two late changes' power moves by 0.0003 mW (run R23). Also
 open: the plan's M8 mesh over the macros was not built (doc/integration.rst says why). The liveness window
 tests move u by grown packets ahead of the primary check by 1 to 4 cycles only (one stall for each grown
 packet, and the check is in stage 3), and by grown packets after the recheck by 1 to 5; a ring bubble
@@ -172,5 +182,6 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is th
 | `make check_sram_gates`, `make check_sram_gates_fault` | the SRAM clock gate checks on the RTL (workload, stall and shift runs), and their fault on a copy with one wrapper's enable tied high |
 | `make hold_cells`, `make sram_paths`, `make scan_enable_report` | reports on the routed layout: hold cells by endpoint class, the worst paths at the SRAMs and their gates' enables, the scan enable's arrivals |
 
-`.ci/run` installs what it needs and calls `make ci`, which took 16.5 minutes (990 s, 14 steps passed) on a
-clean clone of release 1.5 here with an empty `HOME`, the grade's steps included, beside the release run.
+`.ci/run` installs what it needs and calls `make ci`, which took 18.0 minutes (1,082 s, 15 steps passed) on
+a clean clone of release 1.6 here with an empty `HOME`, the grade's steps and the bench at 0.9 ns included,
+beside the release run.
