@@ -32,7 +32,12 @@ global_route -start_incremental
 
 # PATCH
 # The patch file holds one command a line, written from the frozen and the patched netlists. A new register
-# takes its scan twin at once, and a patched net keeps its netlist name behind an eco_ prefix.
+# takes its scan twin at once, and a patched net keeps its netlist name behind the change's prefix, so that two
+# changes on one database never share a name.
+set eco_prefix eco_
+if {[info exists ::env(ECO_PREFIX)]} {
+  set eco_prefix $::env(ECO_PREFIX)
+}
 array set clock_sibling {}
 set new_cells {}
 set touched_nets {}
@@ -49,9 +54,9 @@ proc db_name {name} {
 }
 
 proc eco_net {name} {
-  set net [$::block findNet [db_name eco_$name]]
+  set net [$::block findNet [db_name $::eco_prefix$name]]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block [db_name eco_$name]]
+    set net [odb::dbNet_create $::block [db_name $::eco_prefix$name]]
   }
   return $net
 }
@@ -159,11 +164,11 @@ puts "ECO [llength $new_cells] cells created"
 # An output that the patch drives gets a port buffer of its own, as every switching port has in the frozen
 # layout.
 foreach port $driven_ports {
-  set name eco_output_[regsub -all {\W} $port _]
+  set name ${eco_prefix}output_[regsub -all {\W} $port _]
   insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $port_buffer -buffer_name $name -net_name $name
 }
 foreach inst [$block getInsts] {
-  if {[string match eco_output_* [$inst getName]] && $inst ni $new_cells} {
+  if {[string match ${eco_prefix}output_* [$inst getName]] && $inst ni $new_cells} {
     lappend new_cells $inst
   }
 }
@@ -295,8 +300,8 @@ foreach inst $new_cells {
   [$next_flop findITerm SI] disconnect
   [$inst findITerm SI] connect $chain_net
   set index [llength $scan_inverters]
-  set inverter [odb::dbInst_create $block [$db findMaster $scan_inverter] eco_scan_inverter_$index]
-  set scan_net [odb::dbNet_create $block eco_scan_net_$index]
+  set inverter [odb::dbInst_create $block [$db findMaster $scan_inverter] ${eco_prefix}scan_inverter_$index]
+  set scan_net [odb::dbNet_create $block ${eco_prefix}scan_net_$index]
   [$inverter findITerm A] connect [[$inst findITerm QN] getNet]
   [$inverter findITerm Y] connect $scan_net
   [$next_flop findITerm SI] connect $scan_net

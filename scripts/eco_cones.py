@@ -219,7 +219,7 @@ class Netlist:
             found[("", port)] = port
         return found
 
-    def cone(self, net):
+    def cone(self, net, kept=lambda net: False):
         cells = []
         seen = set()
         stack = [net]
@@ -227,6 +227,8 @@ class Netlist:
             current = stack.pop()
             driver = self.drivers.get(current)
             if driver is None or not driver[0] or self.is_boundary(driver[0]) or driver[0] in seen:
+                continue
+            if current != net and kept(current):
                 continue
             seen.add(driver[0])
             cells.append(driver[0])
@@ -251,6 +253,10 @@ def main():
     parser.add_argument("--spares", metavar="PREFIX",
                         help="cells of the frozen netlist whose names start with PREFIX are spares, which the "
                              "comparison leaves out")
+    parser.add_argument("--prefix", default="eco_", help="the prefix of the cone cells' names in the database")
+    parser.add_argument("--reuse", action="store_true",
+                        help="a cone stops at a net whose function a logic net of the frozen netlist already has, "
+                             "and takes that net; the frozen netlist must then carry the database's names")
     parser.add_argument("lefs", nargs="+")
     args = parser.parse_args()
 
@@ -282,6 +288,30 @@ def main():
         raise SystemExit("eco_cones: the change removes registers, which this script does not handle: "
                          + " ".join(removed[:10]))
 
+    # FROZEN LOGIC
+    # With --reuse, every logic net of the frozen netlist is indexed by its words. Where several nets carry one
+    # function, a gate's output is taken before a buffer's or a delay cell's, which would only add delay.
+    reused = {}
+    if args.reuse:
+        candidates = {}
+        for name, (master, pins) in frozen.instances.items():
+            if frozen.is_boundary(name) or spare(name) or master.startswith("TIE"):
+                continue
+            for pin, net in pins.items():
+                if directions[master][pin] != "output" or (master, pin) not in functions:
+                    continue
+                rank = (1 if master.startswith(("BUF", "HB", "DLY")) else 0, name)
+                try:
+                    word = frozen_signature(net)
+                except SystemExit:
+                    continue
+                if word not in candidates or rank < candidates[word][0]:
+                    candidates[word] = (rank, name, pin)
+        reused = {word: (name, pin) for word, (rank, name, pin) in candidates.items()}
+
+    def kept(net):
+        return patched_signature(net) in reused
+
     # CONES
     # A clock pin of a new register joins the clock net of a frozen register that the patched netlist clocks
     # from the same source, since the frozen database has a tree where the netlist has one net.
@@ -301,7 +331,7 @@ def main():
                 raise SystemExit(f"eco_cones: no frozen register shares the clock of {instance}")
             clock_sibling[key] = sorted(siblings, key=lambda item: similarity(item[0], instance))[-1]
             continue
-        for cell in patched.cone(patched_ends[key]):
+        for cell in patched.cone(patched_ends[key], kept):
             if cell not in seen:
                 seen.add(cell)
                 cells.append(cell)
@@ -320,16 +350,22 @@ def main():
             return "output " + tcl(net)
         if instance in added or instance in seen:
             return "new " + tcl(net)
+        if instance not in patched_boundary and kept(net):
+            frozen_instance, frozen_pin = reused[patched_signature(net)]
+            taken.add(f"{frozen_instance}/{frozen_pin} for {net}")
+            return "pin " + tcl(frozen_instance) + " " + tcl(frozen_pin)
         return "pin " + tcl(instance) + " " + tcl(pin)
 
+    patched_boundary = {name for name in patched.instances if patched.is_boundary(name)}
+    taken = set()
     lines = []
     for name in added:
         lines.append(f"eco_cell {tcl(name)} {patched.instances[name][0]}")
     for name in cells:
-        lines.append(f"eco_cell {tcl('eco_' + name)} {patched.instances[name][0]}")
+        lines.append(f"eco_cell {tcl(args.prefix + name)} {patched.instances[name][0]}")
     for name in added + cells:
         master, pins = patched.instances[name]
-        cell_name = name if name in added else "eco_" + name
+        cell_name = name if name in added else args.prefix + name
         for pin, net in sorted(pins.items()):
             if directions[master][pin] == "output":
                 if net in patched.outputs:
@@ -368,6 +404,10 @@ def main():
         report.write(f"registers added {len(added)}\n")
         for name in added:
             report.write(f"  {name} {patched.instances[name][0]}\n")
+        if args.reuse:
+            report.write(f"frozen logic nets taken {len(taken)}\n")
+            for line in sorted(taken):
+                report.write(f"  {line}\n")
         report.write(f"cone cells {len(cells)}\n")
         for name in cells:
             report.write(f"  {name} {patched.instances[name][0]}\n")
