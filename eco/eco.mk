@@ -1,23 +1,134 @@
+# RING BUBBLE FIX
+# The frozen rtl/, tb/ and model/ stay as they are. Every database carries the ring bubble fix, an ECO on the frozen
+# routed database, and the late changes go on top of it. Each change is a set of patches that make applies to a copy
+# of the sources, in the order listed.
+BUBBLE_DIR := $(BUILD)/bubble
+BUBBLE_SRC := $(BUBBLE_DIR)/src
+BUBBLE_PATCHES ?= eco/bubble_rtl.patch
+BUBBLE_SOURCES_STAMP := $(BUBBLE_SRC)/inputs.sha
+BUBBLE_RTL_LIST := $(BUBBLE_SRC)/files.f
+FROZEN_SOURCES = $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)
+
+# $(call patched_sources,SRC,PATCHES,FILE_LIST)
+patched_sources = rm -rf $(1)/rtl $(1)/tb $(1)/model && mkdir -p $(1) && cp -r rtl tb model $(1)/ \
+    && for file in $(2); do patch -s -p1 -d $(1) < $$file || exit 1; done \
+    && sed -e 's|//.*||' -e '/^ *$$/d' -e 's|^|$(1)/|' $(RTL_LIST) > $(3)
+
+.PHONY: bubble_sources bubble_synth bubble_layout bubble_gds bubble_route_image bubble_equivalence bubble
+bubble_sources: $(BUBBLE_SOURCES_STAMP)
+
+$(BUBBLE_SOURCES_STAMP): FORCE
+	$(call stage,$(FROZEN_SOURCES) $(BUBBLE_PATCHES),$(BUBBLE_SRC),$(BUBBLE_RTL_LIST),\
+	    $(call patched_sources,$(BUBBLE_SRC),$(BUBBLE_PATCHES),$(BUBBLE_RTL_LIST)))
+
+# SYNTHESIS OF THE MENDED RTL
+# The same script and constraints as the frozen netlist, so that registers keep their names.
+BUBBLE_SYNTH_DIR := $(BUBBLE_DIR)/synth
+BUBBLE_SYNTH_NETLIST := $(BUBBLE_SYNTH_DIR)/$(TOP).v
+BUBBLE_SYNTH_STAMP := $(BUBBLE_SYNTH_DIR)/inputs.sha
+
+bubble_synth: $(BUBBLE_SYNTH_STAMP)
+	@cat $(BUBBLE_SYNTH_DIR)/summary.txt
+
+$(BUBBLE_SYNTH_STAMP): $(BUBBLE_SOURCES_STAMP) FORCE
+	$(call stage,$(BUBBLE_RTL_LIST) $(BUBBLE_SRC)/rtl/*.v $(SDC) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES),\
+	    $(SYNTH_VERSION) SKID_DEPTH=$(SKID_DEPTH),$(BUBBLE_SYNTH_NETLIST),\
+	    rm -rf $(BUBBLE_SYNTH_DIR)/stages && $(call synthesize,$(BUBBLE_SYNTH_DIR),$(BUBBLE_RTL_LIST)) \
+	    || { tail -20 $(BUBBLE_SYNTH_DIR)/synth.log; exit 1; })
+
+# PATCH
+# Against the frozen database's own netlist, so that leaves carry the layout's names. A cone stops at a frozen
+# logic net of the same function, so that the fix reads the tables' existing read and issue logic instead of a copy.
+BUBBLE_PATCH := $(BUBBLE_DIR)/patch.tcl
+BUBBLE_PATCH_STAMP := $(BUBBLE_DIR)/patch/inputs.sha
+
+$(BUBBLE_PATCH_STAMP): $(FINISH_STAMP) $(BUBBLE_SYNTH_STAMP) FORCE
+	$(call stage,$(LAYOUT_DIR)/final.v $(BUBBLE_SYNTH_NETLIST) scripts/eco_cones.py,,$(BUBBLE_PATCH),\
+	    python3 scripts/eco_cones.py --frozen $(LAYOUT_DIR)/final.v --patched $(BUBBLE_SYNTH_NETLIST) --out $(BUBBLE_PATCH) \
+	    --report $(BUBBLE_DIR)/patch/cones.txt --skip-port 'scan_out*' --spares spare_ --reuse --prefix bubble_ \
+	    $(addprefix --lib ,$(SLOW_LIBS)) $(filter %.lef,$(KIT_FILES)) > $(BUBBLE_DIR)/patch/cones.log 2>&1 \
+	    || { tail -5 $(BUBBLE_DIR)/patch/cones.log; exit 1; })
+
+# ECO ON THE FROZEN ROUTED DATABASE
+BUBBLE_LAYOUT_DIR := $(BUBBLE_DIR)/layout
+BUBBLE_LAYOUT_STAMP := $(BUBBLE_LAYOUT_DIR)/eco/inputs.sha
+
+bubble_layout: $(BUBBLE_LAYOUT_STAMP)
+	@cat $(BUBBLE_LAYOUT_DIR)/reports/routed_summary.txt $(BUBBLE_LAYOUT_DIR)/reports/eco_changes.txt | cut -c1-200
+
+$(BUBBLE_LAYOUT_STAMP): $(FINISH_STAMP) $(VIEWS_STAMP) $(BUBBLE_PATCH_STAMP) FORCE
+	$(call stage,$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/views/$(TOP)_slow.spef $(LAYOUT_DIR)/views/$(TOP)_fast.spef \
+	    $(BUBBLE_PATCH) flow/eco.tcl flow/routed_summary.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
+	    $(PNR_VERSION) bubble_,$(BUBBLE_LAYOUT_DIR)/final.odb $(BUBBLE_LAYOUT_DIR)/final.def $(BUBBLE_LAYOUT_DIR)/final.v,\
+	    mkdir -p $(BUBBLE_LAYOUT_DIR)/reports $(BUBBLE_LAYOUT_DIR)/eco && $(LAYOUT_ENV) FLOW_BUILD=$(BUBBLE_LAYOUT_DIR) \
+	    ECO_START=$(LAYOUT_DIR)/final.odb ECO_PATCH=$(BUBBLE_PATCH) ECO_PREFIX=bubble_ ECO_SPEF_DIR=$(LAYOUT_DIR)/views \
+	    TOP_NAME=$(TOP) $(PNR_RUN) -log $(BUBBLE_LAYOUT_DIR)/eco/eco.log flow/eco.tcl > $(BUBBLE_LAYOUT_DIR)/eco/eco.out 2>&1 \
+	    || { tail -20 $(BUBBLE_LAYOUT_DIR)/eco/eco.out; exit 1; })
+
+# GDS, PICTURE AND VIEWS OF THE MENDED DATABASE
+BUBBLE_GDS_STAMP := $(BUBBLE_LAYOUT_DIR)/gds/inputs.sha
+BUBBLE_ROUTE_IMAGE_STAMP := $(BUBBLE_LAYOUT_DIR)/route_image/inputs.sha
+BUBBLE_VIEWS_STAMP := $(BUBBLE_LAYOUT_DIR)/views/inputs.sha
+
+bubble_gds: $(BUBBLE_GDS_STAMP)
+bubble_route_image: $(BUBBLE_ROUTE_IMAGE_STAMP)
+views: $(BUBBLE_VIEWS_STAMP) $(BUBBLE_GDS_STAMP)
+
+$(BUBBLE_GDS_STAMP): $(BUBBLE_LAYOUT_STAMP) FORCE
+	$(call stage,$(BUBBLE_LAYOUT_DIR)/final.def $(CELL_GDS) $(GDS_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt,\
+	    $(shell $(GDS_TOOL) -v 2>/dev/null) $(GDS_EMPTY),$(BUBBLE_LAYOUT_DIR)/final.gds,$(call gds_merge,$(BUBBLE_LAYOUT_DIR)))
+
+$(BUBBLE_ROUTE_IMAGE_STAMP): $(BUBBLE_LAYOUT_STAMP) FORCE
+	$(call stage,$(BUBBLE_LAYOUT_DIR)/final.def flow/route_image.tcl,$(shell $(IMAGE_TOOL) -version 2>/dev/null) $(ROUTE_IMAGE_WIDTH),\
+	    $(BUBBLE_LAYOUT_DIR)/reports/routed.png,$(call route_picture,$(BUBBLE_LAYOUT_DIR)))
+
+$(BUBBLE_VIEWS_STAMP): $(BUBBLE_LAYOUT_STAMP) FORCE
+	$(call stage,$(BUBBLE_LAYOUT_DIR)/final.odb $(VIEW_INPUTS) $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),$(PNR_VERSION),\
+	    $(call view_files,$(BUBBLE_LAYOUT_DIR)),$(call views,$(BUBBLE_LAYOUT_DIR)))
+
+# EQUIVALENCE OF THE MENDED NETLIST
+# The routed netlist against the mended RTL in functional mode, as for the placed netlist.
+BUBBLE_NETLIST_DIR := $(BUBBLE_DIR)/netlist
+BUBBLE_EQUIV_DIR := $(BUBBLE_DIR)/equivalence
+BUBBLE_NETLIST_STAMP := $(BUBBLE_NETLIST_DIR)/inputs.sha
+BUBBLE_EQUIV_STAMP := $(BUBBLE_EQUIV_DIR)/inputs.sha
+
+bubble_equivalence: $(BUBBLE_EQUIV_STAMP)
+	@tail -1 $(BUBBLE_EQUIV_DIR)/equivalence.log
+
+$(BUBBLE_NETLIST_STAMP): $(BUBBLE_LAYOUT_STAMP) $(BUBBLE_SYNTH_STAMP) FORCE
+	$(call stage,$(BUBBLE_LAYOUT_DIR)/final.odb flow/netlist.tcl scripts/drop_output.py,$(PNR_VERSION),$(BUBBLE_NETLIST_DIR)/$(TOP).v,\
+	    rm -rf $(BUBBLE_NETLIST_DIR)/stages && cp -r $(BUBBLE_SYNTH_DIR)/stages $(BUBBLE_NETLIST_DIR)/stages \
+	    && env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_BUILD=$(BUBBLE_LAYOUT_DIR) NETLIST_DB=$(BUBBLE_LAYOUT_DIR)/final.odb \
+	    NETLIST_OUT=$(BUBBLE_NETLIST_DIR)/$(TOP)_scan.v $(PNR_RUN) flow/netlist.tcl > $(BUBBLE_NETLIST_DIR)/netlist.log 2>&1 \
+	    && python3 scripts/drop_output.py $(BUBBLE_NETLIST_DIR)/$(TOP)_scan.v $(BUBBLE_NETLIST_DIR)/$(TOP).v scan_out)
+
+$(BUBBLE_EQUIV_STAMP): $(BUBBLE_NETLIST_STAMP) FORCE
+	$(call stage,$(BUBBLE_RTL_LIST) $(BUBBLE_SRC)/rtl/*.v $(BUBBLE_NETLIST_DIR)/$(TOP).v $(EQUIV_JOB) tools/tools.mk $(SLOW_LIBS),\
+	    $(SYNTH_VERSION) $(EQUIV_VERSION) SKID_DEPTH=$(SKID_DEPTH),$(BUBBLE_EQUIV_DIR)/report.json,\
+	    rm -f $(BUBBLE_EQUIV_DIR)/report.json && $(call reference,$(BUBBLE_EQUIV_DIR),scan_out,$(BUBBLE_RTL_LIST)) \
+	    && $(call equivalence,$(BUBBLE_DIR),equivalence,netlist,scan_en: 0) \
+	    || { tail -5 $(BUBBLE_EQUIV_DIR)/equivalence.log; exit 1; })
+
+# THE WHOLE FIX
+bubble: $(BUBBLE_GDS_STAMP) $(BUBBLE_ROUTE_IMAGE_STAMP) $(BUBBLE_VIEWS_STAMP) $(BUBBLE_EQUIV_STAMP)
+	@cat $(BUBBLE_LAYOUT_DIR)/reports/routed_summary.txt
+
 # LATE CHANGE SOURCES
-# The frozen rtl/, tb/ and model/ stay as they are. The late change is a set of patches that make applies to a
-# copy of them under ECO_SRC, in the order listed.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES ?= eco/punt_rtl.patch eco/punt_model.patch eco/punt_tb.patch eco/punt_windows_tb.patch \
+PUNT_PATCHES := eco/punt_rtl.patch eco/punt_model.patch eco/punt_tb.patch eco/punt_windows_tb.patch \
     eco/punt_resend_tb.patch
+ECO_PATCHES ?= $(BUBBLE_PATCHES) $(PUNT_PATCHES)
 ECO_SOURCES_STAMP := $(ECO_SRC)/inputs.sha
 ECO_RTL_LIST := $(ECO_SRC)/files.f
-FROZEN_SOURCES = $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)
 
 .PHONY: eco_sources eco_synth eco_layout eco_gds eco_route_image eco_image eco_equivalence eco
 eco_sources: $(ECO_SOURCES_STAMP)
 
 $(ECO_SOURCES_STAMP): FORCE
 	$(call stage,$(FROZEN_SOURCES) $(ECO_PATCHES),$(ECO_SRC),$(ECO_RTL_LIST),\
-	    rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model && mkdir -p $(ECO_SRC) \
-	    && cp -r rtl tb model $(ECO_SRC)/ \
-	    && for file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$file || exit 1; done \
-	    && sed -e 's|//.*||' -e '/^ *$$/d' -e 's|^|$(ECO_SRC)/|' $(RTL_LIST) > $(ECO_RTL_LIST))
+	    $(call patched_sources,$(ECO_SRC),$(ECO_PATCHES),$(ECO_RTL_LIST)))
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and constraints as the frozen netlist, so that registers keep their names.
@@ -39,25 +150,25 @@ $(ECO_SYNTH_STAMP): $(ECO_SOURCES_STAMP) FORCE
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 ECO_PATCH_STAMP := $(ECO_DIR)/patch/inputs.sha
 
-$(ECO_PATCH_STAMP): $(SYNTH_STAMP) $(ECO_SYNTH_STAMP) FORCE
-	$(call stage,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_cones.py,,$(ECO_PATCH),\
-	    python3 scripts/eco_cones.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --out $(ECO_PATCH) \
+$(ECO_PATCH_STAMP): $(BUBBLE_SYNTH_STAMP) $(ECO_SYNTH_STAMP) FORCE
+	$(call stage,$(BUBBLE_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_cones.py,,$(ECO_PATCH),\
+	    python3 scripts/eco_cones.py --frozen $(BUBBLE_SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --out $(ECO_PATCH) \
 	    --report $(ECO_DIR)/patch/cones.txt $(addprefix --lib ,$(SLOW_LIBS)) $(filter %.lef,$(KIT_FILES)) > $(ECO_DIR)/patch/cones.log 2>&1 \
 	    || { tail -5 $(ECO_DIR)/patch/cones.log; exit 1; })
 
-# ECO ON THE FROZEN ROUTED DATABASE
+# ECO ON THE MENDED ROUTED DATABASE
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_LAYOUT_STAMP := $(ECO_LAYOUT_DIR)/eco/inputs.sha
 
 eco_layout: $(ECO_LAYOUT_STAMP)
 	@cat $(ECO_LAYOUT_DIR)/reports/routed_summary.txt $(ECO_LAYOUT_DIR)/reports/eco_changes.txt | cut -c1-200
 
-$(ECO_LAYOUT_STAMP): $(FINISH_STAMP) $(VIEWS_STAMP) $(ECO_PATCH_STAMP) FORCE
-	$(call stage,$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/views/$(TOP)_slow.spef $(LAYOUT_DIR)/views/$(TOP)_fast.spef \
+$(ECO_LAYOUT_STAMP): $(BUBBLE_LAYOUT_STAMP) $(BUBBLE_VIEWS_STAMP) $(ECO_PATCH_STAMP) FORCE
+	$(call stage,$(BUBBLE_LAYOUT_DIR)/final.odb $(BUBBLE_LAYOUT_DIR)/views/$(TOP)_slow.spef $(BUBBLE_LAYOUT_DIR)/views/$(TOP)_fast.spef \
 	    $(ECO_PATCH) flow/eco.tcl flow/routed_summary.tcl $(LAYOUT_SETTINGS) $(SDC) $(SDC_HELPER),\
 	    $(PNR_VERSION),$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v,\
-	    mkdir -p $(ECO_LAYOUT_DIR)/reports && $(LAYOUT_ENV) FLOW_BUILD=$(ECO_LAYOUT_DIR) ECO_START=$(LAYOUT_DIR)/final.odb \
-	    ECO_PATCH=$(ECO_PATCH) ECO_SPEF_DIR=$(LAYOUT_DIR)/views TOP_NAME=$(TOP) $(PNR_RUN) -log $(ECO_LAYOUT_DIR)/eco/eco.log flow/eco.tcl > $(ECO_LAYOUT_DIR)/eco/eco.out 2>&1 \
+	    mkdir -p $(ECO_LAYOUT_DIR)/reports && $(LAYOUT_ENV) FLOW_BUILD=$(ECO_LAYOUT_DIR) ECO_START=$(BUBBLE_LAYOUT_DIR)/final.odb \
+	    ECO_PATCH=$(ECO_PATCH) ECO_SPEF_DIR=$(BUBBLE_LAYOUT_DIR)/views TOP_NAME=$(TOP) $(PNR_RUN) -log $(ECO_LAYOUT_DIR)/eco/eco.log flow/eco.tcl > $(ECO_LAYOUT_DIR)/eco/eco.out 2>&1 \
 	    || { tail -20 $(ECO_LAYOUT_DIR)/eco/eco.out; exit 1; })
 
 # GDS, PICTURE AND VIEWS OF THE ECO DATABASE
@@ -126,8 +237,9 @@ eco: $(ECO_GDS_STAMP) $(ECO_ROUTE_IMAGE_STAMP) $(ECO_IMAGE_STAMP) $(ECO_VIEWS_ST
 # The no-repair mark goes on top of the punt change, in a copy of its own.
 METAL_ECO_DIR := $(BUILD)/metal_eco
 METAL_ECO_SRC := $(METAL_ECO_DIR)/src
-METAL_ECO_PATCHES ?= $(ECO_PATCHES) eco/no_repair_rtl.patch eco/no_repair_model.patch eco/no_repair_tb.patch \
+NO_REPAIR_PATCHES := eco/no_repair_rtl.patch eco/no_repair_model.patch eco/no_repair_tb.patch \
     eco/no_repair_windows_tb.patch
+METAL_ECO_PATCHES ?= $(ECO_PATCHES) $(NO_REPAIR_PATCHES)
 METAL_ECO_SOURCES_STAMP := $(METAL_ECO_SRC)/inputs.sha
 METAL_ECO_RTL_LIST := $(METAL_ECO_SRC)/files.f
 
@@ -136,10 +248,7 @@ metal_eco_sources: $(METAL_ECO_SOURCES_STAMP)
 
 $(METAL_ECO_SOURCES_STAMP): FORCE
 	$(call stage,$(FROZEN_SOURCES) $(METAL_ECO_PATCHES),$(METAL_ECO_SRC),$(METAL_ECO_RTL_LIST),\
-	    rm -rf $(METAL_ECO_SRC)/rtl $(METAL_ECO_SRC)/tb $(METAL_ECO_SRC)/model && mkdir -p $(METAL_ECO_SRC) \
-	    && cp -r rtl tb model $(METAL_ECO_SRC)/ \
-	    && for file in $(METAL_ECO_PATCHES); do patch -s -p1 -d $(METAL_ECO_SRC) < $$file || exit 1; done \
-	    && sed -e 's|//.*||' -e '/^ *$$/d' -e 's|^|$(METAL_ECO_SRC)/|' $(RTL_LIST) > $(METAL_ECO_RTL_LIST))
+	    $(call patched_sources,$(METAL_ECO_SRC),$(METAL_ECO_PATCHES),$(METAL_ECO_RTL_LIST)))
 
 # SYNTHESIS OF THE TWICE-PATCHED RTL
 # The same script and constraints as the frozen netlist, as for the punt change. Sign-off proves the metal
@@ -291,7 +400,7 @@ bench_ratio_src_metal = $(METAL_ECO_SRC)
 bench_ratio_config_frozen := design.json
 bench_ratio_config_eco := eco/design.json
 bench_ratio_config_metal := eco/metal_design.json
-bench_ratio_rtl_frozen = $(RTL_FILES)
+bench_ratio_rtl_frozen = $(shell cat $(BUBBLE_RTL_LIST))
 bench_ratio_rtl_eco = $(shell cat $(ECO_RTL_LIST))
 bench_ratio_rtl_metal = $(shell cat $(METAL_ECO_RTL_LIST))
 BENCH_RATIO_CONFIG = $(bench_ratio_config_$(BENCH_RATIO_BENCH))
@@ -301,7 +410,7 @@ BENCH_RATIO_FILES = $(addprefix $(bench_ratio_src_$(BENCH_RATIO_BENCH))/,model/m
     tb/molokai_tb.sv) $(bench_ratio_rtl_$(BENCH_RATIO_BENCH)) $(MACRO_MODELS) tb/macros/icg_cell.v
 
 .PHONY: bench_ratio
-bench_ratio: eco_sources metal_eco_sources
+bench_ratio: bubble_sources eco_sources metal_eco_sources
 	rm -rf $(BENCH_RATIO_DIR) && mkdir -p $(BENCH_RATIO_DIR)
 	@test -n "$(BENCH_RATIO_CONFIG)" || { echo "BENCH_RATIO_BENCH is frozen, eco or metal"; exit 1; }
 	@test -n "$(strip $(BENCH_RATIO_RUNS))" || { echo "no bench runs listed in $(BENCH_RATIO_CONFIG)"; exit 1; }
@@ -323,7 +432,7 @@ bench_ratio: eco_sources metal_eco_sources
 # changes (its header left out) per run: equal digests from two checkouts mean that the runs drove and saw the
 # same values at the same times. The dumps are removed once digested.
 .PHONY: bench_trace
-bench_trace: eco_sources metal_eco_sources
+bench_trace: bubble_sources eco_sources metal_eco_sources
 	rm -rf $(BENCH_RATIO_DIR) && mkdir -p $(BENCH_RATIO_DIR)
 	@test -n "$(strip $(BENCH_RATIO_RUNS))" || { echo "no bench runs listed in $(BENCH_RATIO_CONFIG)"; exit 1; }
 	@failed=0; for run in $(BENCH_RATIO_RUNS); do \

@@ -169,7 +169,7 @@ diff -ruN a/rtl/molokai.v b/rtl/molokai.v
          .d_next_hop    (d_next_hop),
          .d_sid_count   (d_sid_count),
          .d_sids        (d_sids),
-@@ -330,6 +332,7 @@
+@@ -334,6 +336,7 @@
      wire [511:0] packet_block;
      wire [8:0]   packet_next_hop;
      wire         packet_punt;
@@ -177,7 +177,7 @@ diff -ruN a/rtl/molokai.v b/rtl/molokai.v
      wire         count_packet;
      wire         count_primary;
      wire         count_repaired;
-@@ -350,6 +353,7 @@
+@@ -354,6 +357,7 @@
          .d_valid           (d_valid),
          .d_outcome         (d_outcome),
          .d_egress_down     (d_egress_down),
@@ -185,7 +185,7 @@ diff -ruN a/rtl/molokai.v b/rtl/molokai.v
          .d_next_hop        (d_next_hop),
          .d_sid_count       (d_sid_count),
          .d_sids            (d_sids),
-@@ -372,6 +376,7 @@
+@@ -376,6 +380,7 @@
          .packet_block      (packet_block),
          .packet_next_hop   (packet_next_hop),
          .packet_punt       (packet_punt),
@@ -193,7 +193,7 @@ diff -ruN a/rtl/molokai.v b/rtl/molokai.v
          .count_packet      (count_packet),
          .count_primary     (count_primary),
          .count_repaired    (count_repaired),
-@@ -385,6 +390,7 @@
+@@ -389,6 +394,7 @@
      wire [511:0] out_data;
      wire [8:0]   out_next_hop;
      wire         out_punt;
@@ -201,7 +201,7 @@ diff -ruN a/rtl/molokai.v b/rtl/molokai.v
      wire         extra_valid;
      wire [63:0]  extra_keep;
      wire [511:0] extra_data;
-@@ -408,12 +414,14 @@
+@@ -412,12 +418,14 @@
          .packet_block      (packet_block),
          .packet_next_hop   (packet_next_hop),
          .packet_punt       (packet_punt),
@@ -216,7 +216,7 @@ diff -ruN a/rtl/molokai.v b/rtl/molokai.v
          .extra_valid       (extra_valid),
          .extra_keep        (extra_keep),
          .extra_data        (extra_data),
-@@ -434,6 +442,7 @@
+@@ -438,6 +446,7 @@
          .write_data     (out_data),
          .write_next_hop (out_next_hop),
          .write_punt     (out_punt),

@@ -83,10 +83,10 @@ index 0b546fb..a73a375 100644
  
  endmodule
 diff --git a/rtl/molokai.v b/rtl/molokai.v
-index 7ad283c..169f071 100644
+index 68398d6..1ed6d33 100644
 --- a/rtl/molokai.v
 +++ b/rtl/molokai.v
-@@ -329,6 +329,7 @@ module molokai #(
+@@ -333,6 +333,7 @@ module molokai #(
      wire [7:0]   packet_low_groups;
      wire [511:0] packet_block;
      wire [8:0]   packet_next_hop;
@@ -94,7 +94,7 @@ index 7ad283c..169f071 100644
      wire         count_packet;
      wire         count_primary;
      wire         count_repaired;
-@@ -370,6 +371,7 @@ module molokai #(
+@@ -374,6 +375,7 @@ module molokai #(
          .packet_low_groups (packet_low_groups),
          .packet_block      (packet_block),
          .packet_next_hop   (packet_next_hop),
@@ -102,7 +102,7 @@ index 7ad283c..169f071 100644
          .count_packet      (count_packet),
          .count_primary     (count_primary),
          .count_repaired    (count_repaired),
-@@ -382,6 +384,7 @@ module molokai #(
+@@ -386,6 +388,7 @@ module molokai #(
      wire [63:0]  out_keep;
      wire [511:0] out_data;
      wire [8:0]   out_next_hop;
@@ -110,7 +110,7 @@ index 7ad283c..169f071 100644
      wire         extra_valid;
      wire [63:0]  extra_keep;
      wire [511:0] extra_data;
-@@ -404,11 +407,13 @@ module molokai #(
+@@ -408,11 +411,13 @@ module molokai #(
          .packet_low_groups (packet_low_groups),
          .packet_block      (packet_block),
          .packet_next_hop   (packet_next_hop),
@@ -124,7 +124,7 @@ index 7ad283c..169f071 100644
          .extra_valid       (extra_valid),
          .extra_keep        (extra_keep),
          .extra_data        (extra_data),
-@@ -428,6 +433,7 @@ module molokai #(
+@@ -432,6 +437,7 @@ module molokai #(
          .write_keep     (out_keep),
          .write_data     (out_data),
          .write_next_hop (out_next_hop),

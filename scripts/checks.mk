@@ -85,6 +85,9 @@ SRAM_GATE_MODELS := $(MACRO_MODELS) tb/macros/icg_cell.v
 SRAM_GATE_STALL_IDLE := u_repair.u_repair_epoch0,u_repair.ring_rdata_hold
 # Plusargs added to every run, such as the bench's core clock period for a faster grade.
 SRAM_GATE_PLUSARGS ?=
+# The RTL that the checks run on, the mended one where a database carries the ring bubble fix.
+SRAM_GATE_LIST ?= $(RTL_LIST)
+SRAM_GATE_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(SRAM_GATE_LIST))
 
 # $(call sram_gate_run,LOG,TOP,FILES)
 sram_gate_run = $(call simulate,$(2),scripts/sram_gate_checks.sv $(3),$(1)); status=$$?; \
@@ -93,13 +96,13 @@ sram_gate_run = $(call simulate,$(2),scripts/sram_gate_checks.sv $(3),$(1)); sta
 .PHONY: check_sram_gates check_sram_gates_fault
 check_sram_gates:
 	@mkdir -p $(SRAM_GATE_DIR)
-	$(call sram_gate_run,$(SRAM_GATE_DIR)/workload.log,molokai_tb,$(SRAM_GATE_BENCH) $(RTL_FILES) \
+	$(call sram_gate_run,$(SRAM_GATE_DIR)/workload.log,molokai_tb,$(SRAM_GATE_BENCH) $(SRAM_GATE_RTL) \
 	    $(SRAM_GATE_MODELS) +test=workload $(SRAM_GATE_PLUSARGS))
 	grep -q '^BENCH PASS' $(SRAM_GATE_DIR)/workload.log && grep -q '^SRAM GATES PASS' $(SRAM_GATE_DIR)/workload.log
-	$(call sram_gate_run,$(SRAM_GATE_DIR)/stalls.log,molokai_tb,$(SRAM_GATE_BENCH) $(RTL_FILES) \
+	$(call sram_gate_run,$(SRAM_GATE_DIR)/stalls.log,molokai_tb,$(SRAM_GATE_BENCH) $(SRAM_GATE_RTL) \
 	    $(SRAM_GATE_MODELS) +test=stalls +sram_gate_idle=$(SRAM_GATE_STALL_IDLE) $(SRAM_GATE_PLUSARGS))
 	grep -q '^BENCH PASS' $(SRAM_GATE_DIR)/stalls.log && grep -q '^SRAM GATES PASS' $(SRAM_GATE_DIR)/stalls.log
-	$(call sram_gate_run,$(SRAM_GATE_DIR)/shift.log,sram_gate_shift_tb,scripts/sram_gate_shift_tb.sv $(RTL_FILES) \
+	$(call sram_gate_run,$(SRAM_GATE_DIR)/shift.log,sram_gate_shift_tb,scripts/sram_gate_shift_tb.sv $(SRAM_GATE_RTL) \
 	    $(SRAM_GATE_MODELS) +test=shift +sram_gate_shift $(SRAM_GATE_PLUSARGS))
 	grep -q '^SRAM GATES PASS' $(SRAM_GATE_DIR)/shift.log
 

@@ -21,7 +21,12 @@ scripts/ci_fast.sh > build/ci/fast.log 2>&1 &
 fast_pid=$!
 
 # FUNCTION
-step function signoff_step build/ci/function.log run signoff/molokai.toml --only "$CI_FUNCTION_CHECKS" --out build/ci/function -j 8
+# The mended sources under build/bubble, which the frozen block's configuration names.
+function_checks() {
+    make --no-print-directory bubble_sources \
+        && signoff_step build/ci/function.log run signoff/molokai.toml --only "$CI_FUNCTION_CHECKS" --out build/ci/function -j 8
+}
+step function function_checks
 
 # LATE CHANGE FUNCTION
 # The patched sources under build/eco, with the late change's own configuration.
@@ -47,7 +52,7 @@ step model make --no-print-directory model_check
 
 # SRAM CLOCK GATES
 # The project's own checks of the macros' clock gates and capture registers, on the RTL, and their fault.
-step sram_gates make --no-print-directory check_sram_gates CHECKS_DIR=build/ci/checks
+step sram_gates make --no-print-directory check_sram_gates CHECKS_DIR=build/ci/checks SRAM_GATE_LIST=build/bubble/src/files.f
 step sram_gates_fault make --no-print-directory check_sram_gates_fault CHECKS_DIR=build/ci/checks
 
 # FLOW THROUGH PLACEMENT

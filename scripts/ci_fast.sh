@@ -18,7 +18,7 @@ signoff_step() {
 mkdir -p build/ci
 
 fast_function() {
-    make --no-print-directory fast_sources \
+    make --no-print-directory fast_bubble_sources \
         && signoff_step build/ci/fast_function.log run signoff/molokai_fast.toml --only "$CI_FAST_CHECKS" \
             --out build/ci/fast_function -j 4
 }

@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
-# Rebuilds the frozen block, its two late changes and the 1.2 GHz grade to GDS with their views, runs the whole
-# sign-off on all four and the project's own checks on the four layouts, and ends with one count line.
+# Rebuilds the frozen block with the ring bubble fix, its two late changes and the 1.2 GHz grade to GDS with their
+# views, runs the whole sign-off on all four and the project's own checks on the four layouts, and ends with one
+# count line.
 set -u
 cd "$(dirname "$0")/.."
 
 source scripts/steps.sh
 
-frozen="CHECK_DB=build/layout/final.odb CHECK_DEF=build/layout/final.def"
+# The frozen block's checks read its mended database, which carries the ring bubble fix.
+frozen="CHECK_DB=build/bubble/layout/final.odb CHECK_DEF=build/bubble/layout/final.def"
+frozen_netlist="CHECK_NETLIST=build/bubble/synth/molokai.v"
 eco="CHECKS_DIR=build/eco/checks CHECK_DB=build/eco/layout/final.odb CHECK_DEF=build/eco/layout/final.def"
 
 # The late change splices each of its seven new flops into the chain of its nearest frozen flop, so its chains
@@ -21,6 +24,7 @@ metal_scan="CHECK_NETLIST=build/eco/synth/molokai.v CHECK_LIMITS=signoff/molokai
 
 # LAYOUTS AND VIEWS
 step layout make --no-print-directory gds route_image
+step bubble make --no-print-directory bubble
 step eco make --no-print-directory eco
 step metal_eco make --no-print-directory metal_eco
 step views make --no-print-directory views
@@ -40,13 +44,13 @@ step fast_signoff signoff_run molokai_fast
 
 # OWN CHECKS ON BOTH LAYOUTS
 step scan_shift make --no-print-directory check_scan_shift $frozen
-step scan_layout make --no-print-directory check_scan_layout $frozen
-step spares_fault make --no-print-directory check_spares_fault $frozen
-step four_state make --no-print-directory check_four_state
+step scan_layout make --no-print-directory check_scan_layout $frozen $frozen_netlist
+step spares_fault make --no-print-directory check_spares_fault $frozen $frozen_netlist
+step four_state make --no-print-directory check_four_state SYNTH_NETLIST=build/bubble/synth/molokai.v
 step vt_share make --no-print-directory check_vt_share $frozen
 step utilization make --no-print-directory check_utilization $frozen
 step clock_tree make --no-print-directory check_clock_tree $frozen
-step sram_gates make --no-print-directory check_sram_gates
+step sram_gates make --no-print-directory check_sram_gates SRAM_GATE_LIST=build/bubble/src/files.f
 step sram_gates_fault make --no-print-directory check_sram_gates_fault
 
 step eco_scan_shift make --no-print-directory check_scan_shift $eco
