@@ -76,7 +76,7 @@ places either block in the same slot with the same abstract outline and pins. It
 and chain order are its own, and of its 93 spare islands 92 stand where the frozen block's do and one
 (``spare_01_02``) a little apart, so its chain order file, spare list and timing views must be taken from
 its folder. Its SDC is ``build/fast/src/constraints/molokai.sdc``: the frozen one
-with ``clk`` at 833 ps and every crossing bounded to 833 ps. Its 15 chains on ``clk`` have 1,089 or 1,090
+with ``clk`` and the crossing bound (section Clocks) at 833 ps. Its 15 chains on ``clk`` have 1,089 or 1,090
 flops, chain 15 has 209, and all 1,581 spares are free. The grade is signed off from release 1.6, whose
 bench holds at its 6:1 clock ratio (run R22); in release 1.5 four of its bench runs were open.
 
@@ -90,8 +90,12 @@ Clocks
   README's results table.
 - Port budgets count from the mean clock arrival at the block's registers. A neighbour that times its
   side against the clock pin must add the block's insertion delay.
-- The two clocks are asynchronous. Every path between them is bounded to 1 ns (833 ps in the 1.2 GHz
-  grade) and has no hold check. The top must not add a timing relation between them.
+- The two clocks are asynchronous, but the constraints declare no clock groups. Every path from either
+  clock's registers to the other clock, and every path from ``rst_n`` and ``ring_rst_n``, is bounded to 1 ns
+  (833 ps in the 1.2 GHz grade) with the clock latencies ignored, and only hold is removed. These paths end
+  at the synchronizers' first stages and at the crossing's payload and reply registers, which load only once
+  the synchronized ``req`` or ``ack`` has risen. The block was signed off with this bound, so the top must
+  keep it and must not declare the two clocks as asynchronous groups, which would drop it.
 - Each SRAM macro's clock pin is driven by a clock gate of its own (``u_gate.u_icg`` inside each SRAM
   wrapper), enabled by exactly the macro's chip enable and opened by ``scan_en``. The macro's clock
   therefore runs only in the cycles in which it is read or written, and in every cycle of scan shift.
@@ -132,8 +136,13 @@ Pins
 
 - Packet in on the west edge and packet out on the east edge, with each data bit at the same height on
   both edges, so that a bus runs straight across.
-- Failure events on the north edge, above the liveness vector.
-- Ring, scan, ``ring_clk`` and ``ring_rst_n`` on the south edge, in the ring corner west of the macros.
+- Every packet pin is on M4, one every 0.096 um (every second M4 track) from y = 99.612 um to
+  y = 158.172 um above the die's south edge. On both edges ``tdata[0]`` is the lowest, followed upward by
+  the rest of ``tdata``, then ``tkeep``, ``tlast``, ``tuser``, ``tvalid`` and ``tready``, each bus in
+  ascending bit order. The neighbours' abutting pins must be built to this layer and pitch.
+- Failure events on the north edge, above the liveness vector, on M5.
+- Ring, scan, ``ring_clk`` and ``ring_rst_n`` on the south edge, on M5, in the ring corner west of the
+  macros.
 
 Spare cells
 -----------

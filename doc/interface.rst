@@ -284,6 +284,7 @@ Lanes and packets
 * The destination index is ``s_axis_tuser[10:0]`` of the first beat.
 * The input may pause between the beats of a packet. No outcome depends on
   those gaps or on when ``tlast`` arrives.
+* A packet may have any number of beats.
 
 Output
 ------
@@ -674,7 +675,8 @@ Frames
 
 A frame is exactly 10 words of 16 bits. Word 0 has ``ring_in_first`` high, and
 ``ring_in_valid`` marks every word. Idle cycles may fall between words and
-between frames.
+between frames. While ``ring_in_valid`` is low, ``ring_in_first`` and
+``ring_in_data`` are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -860,7 +862,9 @@ Crossing as seen from the ring
 
 Only one request is outstanding at a time. While neither domain is reset, a
 RESULT frame whose word 0 arrives 20 ``ring_clk`` cycles or more after the
-request's word 9 reports DONE or FAILED. An earlier RESULT may report
+request's word 9 reports DONE or FAILED. For the first request after a ring
+reset the 20 cycles count instead from the later of its word 9 and the end of
+the wait given in section Ring reset alone. An earlier RESULT may report
 PENDING. A READ's data comes back in the RESULT frame, never in the READ
 frame.
 
@@ -900,8 +904,10 @@ Seven counters of 32 bits wrap at 2^32 and are cleared by a core reset.
 The counter logic is the same in the three databases, so for the same
 traffic and liveness they count the same packets. A packet is counted four cycles before
 its first beat appears on ``m_axis`` when nothing stalls, and a truncated
-packet once its last beat has been seen. When no packet is in flight, the
-counters match the packets seen on ``m_axis`` since the last core reset.
+packet once its last beat has been seen. A failure event taken at the edge
+that ends cycle t is counted by counter 6 at the end of cycle t + 1. When no
+packet is in flight, the counters match the packets seen on ``m_axis`` since
+the last core reset.
 
 In every cycle counter 0 is the sum of counters 1 to 3 (modulo 2^32), and
 counter 2 has already counted every packet that counter 4 or counter 5
@@ -940,6 +946,8 @@ Where requests meet
        taken after the write's DONE is seen on the ring uses the new entry,
        and one whose first beat left on ``m_axis`` before the write's word 9
        arrived used the old entry. For packets in between the order is free.
+       DONE is seen when the node claims word 0 of a RESULT frame that
+       reports it.
        A ring read returns the entry as it was in the cycle of its access.
    * - a ring access to the repair table and a lookup
      - never meet, the ring reaches only the shadow epoch's macros
@@ -1021,7 +1029,8 @@ Core reset alone
        reset, within 4 ``ring_clk`` cycles
    * - state
      - every packet in flight is discarded, including one partly sent on
-       ``m_axis``
+       ``m_axis``, whose beats taken at edge 4 or earlier are those of the
+       packet's outcome
      - liveness all up, counters 0, tables and epoch kept
 
 The classifier and the traffic manager must abandon their partial packets on
@@ -1054,7 +1063,9 @@ Ring reset alone
        core's acknowledge has been low for 31 ``ring_clk`` cycles, and RESULT
        reads PENDING until then. The core may still be serving a request that
        the reset abandoned, and this wait keeps its late acknowledge from
-       being taken as the new request's reply.
+       being taken as the new request's reply. The wait ends at edge 34 of
+       the release, or later when that acknowledge is seen after the
+       release and restarts the count, at edge 42 at the latest.
 
 Both resets together
 --------------------

@@ -430,13 +430,17 @@ In a steady stream with ``m_axis_tready`` high, the skid holds one entry and
 takes one write a cycle, so occupancy plus writes is 2. Each grown packet adds
 one entry that the output never drains while the input runs at a beat a
 cycle. The n-th grown packet raises occupancy plus writes to 2 + n, and
-advance stops after the cycle in which that exceeds ``SKID_DEPTH - 2``. So
-``SKID_DEPTH - 3`` grown packets pass back to back (one at the built depth
-of 4), and every further grown packet costs one stalled cycle. Each stalled
-cycle leaves a second beat in ``ingress``, and ``s_axis_tready`` is low in the
-following cycle. From an empty skid the first grown packet is written without
-a read, so at a depth of 4 two grown packets pass before the first stall.
-These counts assume no other stall and no bubble.
+advance stops after the cycle in which that exceeds ``SKID_DEPTH - 2``. The
+first stall therefore follows grown packet n = ``SKID_DEPTH - 3`` (the first
+one at the built depth of 4). A stalled cycle reads an entry and writes none,
+so from then on every grown packet costs one stalled cycle. N grown packets
+in a row cost N - ``SKID_DEPTH`` + 4 stalled cycles once N reaches
+``SKID_DEPTH - 3``, which is one for each grown packet at a depth of 4 and
+N - 8 at a depth of 12. Each stalled cycle leaves a second beat in
+``ingress``, and ``s_axis_tready`` is low in the following cycle. From an
+empty skid the first grown packet is written without a read, so at a depth
+of 4 two grown packets pass before the first stall, and that stall lasts two
+cycles. These counts assume no other stall and no bubble.
 
 When ``m_axis_tready`` is low, the skid fills until occupancy plus writes
 exceed ``SKID_DEPTH - 2``, advance stops and the pipeline holds its beats. In
@@ -630,10 +634,37 @@ Clocking and scan
      - scan shift at 100 MHz with ``scan_en`` = 1
 
 The timing corners are SS at 0.63 V and 100 C with OCV for setup and hold,
-and FF for hold. ``clk`` and ``ring_clk`` are asynchronous groups. The
-crossing's payload and reply buses are held stable while ``req`` or ``ack`` is
-high, so they are not timed between the clocks, and only the synchronizers'
-first stages are launched from the other domain.
+and FF for hold.
+
+The constraints declare no clock groups. In both modes every path from the
+registers of either clock to the other clock has a maximum delay of one
+functional core period, 1 ns (833 ps in the 1.2 GHz grade), with the clock
+latencies ignored, and only its hold check is removed. The reset pins take
+the same bound and no hold check. The bounded paths end at three groups of
+registers in the receiving domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - registers
+     - unit
+     - loaded when
+   * - first stages of the ``req``, ``ack`` and ``core_in_reset``
+       synchronizers
+     - ``table_access`` (``req``), ``ring_node`` (the other two)
+     - every cycle
+   * - payload: opcode, address and data
+     - ``table_access``
+     - the synchronized ``req`` is first seen high
+   * - reply data and result status
+     - ``ring_node``
+     - the synchronized ``ack`` is seen high
+
+The payload and the reply are loaded no later than ``req`` or ``ack`` rises
+and held until the other side has answered, so the bound only keeps their
+wires short against the two synchronizer cycles that pass before they are
+sampled.
 
 The ``clk`` tree has an insertion delay of at most 350 ps and a skew of at
 most 80 ps at the slow corner. Both neighbours build their trees to the same
@@ -824,7 +855,10 @@ input. The routed block needs 442 of them on 814 of the 1,238 SRAM inputs
 Packet band
 -----------
 
-The band fills the 349 rows (94.23 um) above the strip:
+The band fills the core above the strip, 83.01 um from the strip top at
+y = 87.36 um to the core top at 170.37 um. The strip top is that of the upper
+protection row, whose 42 um macros start at 45.36 um, the first placement row
+above the lower row that lies on the M4 pitch. The band holds:
 
 * the ingress column, the parser and the start of the beat pipeline in the
   west, behind the west pins
@@ -844,22 +878,27 @@ is accepted.
 Pins
 ----
 
-The packet ports put about 610 pins on each side edge (611 west, 611 east).
-West and east data pins are placed in the same bit order and at the same
-heights, so each bit runs straight across the block. Spread over the whole
-core height of 180.36 um they would be 0.295 um apart. We keep them in front
-of the band, 94.23 um, which gives 0.154 um a pin, and alternate them on M4
-and M6. Each layer then holds a pin every 0.31 um, more than six M4 tracks
-(0.048 um) or four M6 tracks (0.064 um), which leaves room for the pins'
-access.
+The packet ports put 611 pins on each side edge. West and east pins are
+placed in the same bit order and at the same heights, so each bit runs
+straight across the block. The frozen core is 169.29 um tall (627 rows), and
+we keep the packet pins in front of the band:
+
+* every west and east pin is on M4, on the M4 tracks (0.048 um pitch) between
+  the strip top plus 1 um and the core top less 1 um, y = 88.36 to 169.37 um
+* those 81.01 um hold 1,687 tracks, and the floorplan script spreads a side's
+  pins on whole tracks, at most four apart, centred in the stretch
+* the 611 pins therefore take every second track, one pin every 0.096 um
+  from y = 99.612 to 158.172 um (58.56 um).
 
 The failure-event pins sit on the north edge above the liveness vector, with
-``clk`` and ``rst_n`` at the north centre. The ring pins, ``ring_clk`` and
-``ring_rst_n`` sit on the south edge at the ring corner. The scan pins are
-spread along the south edge, each near the region of its chain as placement
-stitches it, and reach the band over the macros on M5 and M7. Once the chains
-follow the clock tree, a chain's ends can lie far from its pins, and repair
-buffers those few wires.
+``clk`` and ``rst_n`` at the north centre. Every south pin (the ring pins,
+``ring_clk``, ``ring_rst_n``, ``scan_en`` and all the scan inputs and
+outputs) is placed in the ring corner west of the protection macros. The 71
+south pins take every third M5 track, 0.144 um apart, from x = 2.556 to
+12.636 um, centred between x = 1.58 um (the core edge plus 0.5 um) and
+13.54 um (the protection block less 0.5 um). North pins are on M5 as well.
+Once the chains follow the clock tree, a chain's ends can lie far from the
+corner, and repair buffers those wires.
 
 Power
 =====
@@ -1427,10 +1466,10 @@ Clocks and budgets
      - 10 ns
      - unchanged
 
-The grade's SDC is the frozen one with two lines changed (``fast/sdc.patch``):
-the functional period, and the bound on every crossing path and asynchronous
-input, which stays one core period, 833 ps. Every exception keeps its comment
-and reason, and no exception was added.
+The grade's SDC is the frozen one with two lines changed (``fast/sdc.patch``),
+the functional period and the crossing bound of section Clocking and scan,
+both 833 ps. Every exception keeps its comment and reason, and no exception
+was added.
 
 The port budgets stay the requirements' picosecond figures, since the
 neighbours' clock-to-output and the abutment wire do not shrink with the
