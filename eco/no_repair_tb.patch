@@ -320,14 +320,14 @@ diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
    // TEST: OUTCOMES
    task automatic test_outcomes();
      packet_spec   spec;
-@@ -3451,6 +3712,7 @@
+@@ -3900,6 +4161,7 @@
        "ring_reset":   test_ring_reset();
        "crossing":     test_crossing();
        "punt":         test_punt();
 +      "no_repair":    test_no_repair();
        "back_to_back": test_back_to_back();
+       "ring_bubble":  test_ring_bubble();
        default:        report_error($sformatf("unknown test %s", test_name));
-     endcase
 diff -ruN a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
 --- a/tb/molokai_tb_pkg.sv
 +++ b/tb/molokai_tb_pkg.sv

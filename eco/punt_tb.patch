@@ -378,14 +378,14 @@ diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
    // TEST: OUTCOMES
    task automatic test_outcomes();
      packet_spec   spec;
-@@ -3048,6 +3320,7 @@
+@@ -3497,6 +3769,7 @@
        "core_reset":   test_core_reset();
        "ring_reset":   test_ring_reset();
        "crossing":     test_crossing();
 +      "punt":         test_punt();
        "back_to_back": test_back_to_back();
+       "ring_bubble":  test_ring_bubble();
        default:        report_error($sformatf("unknown test %s", test_name));
-     endcase
 diff -ruN a/tb/molokai_tb_pkg.sv b/tb/molokai_tb_pkg.sv
 --- a/tb/molokai_tb_pkg.sv
 +++ b/tb/molokai_tb_pkg.sv

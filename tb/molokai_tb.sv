@@ -2889,6 +2889,454 @@ module molokai_tb;
           $sformatf("results around the end of a read: %0d PENDING, first DONE at %0d", pending_seen, first_done));
   endtask
 
+  // TEST: RING BUBBLE
+  // Every trial starts at the same phase of the two clocks, so the crossing puts each request's wait in the same core
+  // cycles after w, the cycle of its word 9. B0, the bubble cycle of a trial without a free cycle, is then w + delay.
+  localparam int BUBBLE_WAIT = 32;          // cycles of waiting before a bubble
+  localparam int FREE_NONE = 0;
+  localparam int FREE_GAP = 1;              // one cycle without a datapath read of the table
+  localparam int FREE_STALL = 2;            // one cycle of advance low
+
+  typedef struct {
+    bit [3:0] opcode;
+    int       kind;
+    int       offset;                       // offered free cycle from B0
+    int       bubbles;
+  } bubble_result;
+
+  real core_edge_ns;                        // latest rising edge of clk
+  real bubble_phase_ns;                     // latest clk edge to the ring edge that starts a trial, -1 until set
+
+  always @(posedge clk)
+    core_edge_ns = $realtime;
+
+  function automatic bit clear_of_clk(real offset_ns);
+    real remainder = offset_ns - period_ns * $floor(offset_ns / period_ns);
+    return remainder > 0.1 * period_ns && remainder < 0.9 * period_ns;
+  endfunction
+
+  // Ring edge clear of the clk edges, then exactly its phase. At 0.833 ns another phase can move the wait by a cycle.
+  task automatic bubble_align();
+    int waited = 0;
+    forever begin
+      real phase;
+      @(posedge ring_clk);
+      phase = $realtime - core_edge_ns;
+      if (bubble_phase_ns < 0.0) begin
+        if (clear_of_clk(phase) && clear_of_clk(phase + ring_period_ns / 2.0)) begin
+          bubble_phase_ns = phase;
+          return;
+        end
+      end else if (phase > bubble_phase_ns - 0.0005 && phase < bubble_phase_ns + 0.0005)
+        return;
+      waited++;
+      if (waited > 2000) begin
+        report_error($sformatf("no ring edge %0.3f ns after a clk edge in 2000 ring cycles", bubble_phase_ns));
+        return;
+      end
+    end
+  endtask
+
+  // String literals of two lengths pass through a string, so that neither is padded in a message
+  function automatic string choice(bit condition, string chosen, string other);
+    return condition ? chosen : other;
+  endfunction
+
+  function automatic bit bubble_reads_adjacency(int dest);
+    return dest == down_dest[0] || dest == down_dest[1] || dest == down_dest[2];
+  endfunction
+
+  // Stream packet, or the one that leaves the free cycle: a second beat reads no protection entry, and a PRIMARY
+  // packet among repaired ones reads no adjacency entry.
+  function automatic packet_spec bubble_packet(bit adjacency, bit free, int n, output int dest, output int intent);
+    packet_spec spec;
+    if (free) begin
+      spec = new_packet(1'b0, adjacency ? random_range(54, 64) : random_range(65, 100));
+      dest = up_dest[n % 8];
+      intent = OUTCOME_PRIMARY;
+    end else if (adjacency) begin
+      spec = srh_packet(1'b0, 6, 5, random_range(59, 64));
+      spec.stated_length = 600;
+      dest = down_dest[n % 3];
+      intent = OUTCOME_REPAIRED;
+    end else begin
+      spec = new_packet(1'b0, random_range(54, 64));
+      dest = up_dest[n % 8];
+      intent = OUTCOME_PRIMARY;
+    end
+    return spec;
+  endfunction
+
+  // Cycle of the `count`-th advancing cycle after `from`
+  function automatic longint advanced(longint from, int count, ref bit stalled[longint]);
+    longint cycle = from;
+    int     seen = 0;
+    while (seen < count) begin
+      cycle++;
+      if (!stalled.exists(cycle))
+        seen++;
+    end
+    return cycle;
+  endfunction
+
+  // One ring access against a beat in every cycle, from w + 3 until eight packets to the entry are taken after DONE,
+  // with the free cycle planned at B0 + `planned`
+  task automatic bubble_trial(bit [3:0] table_id, bit [3:0] opcode, int kind, int planned, ref int delay,
+                              ref bubble_result results[$]);
+    bit           adjacency = (table_id == TABLE_ADJACENCY);
+    int           index = adjacency ? 8'h11 : up_dest[0];
+    int           target_dest = adjacency ? down_dest[0] : up_dest[0];
+    bit [15:0]    address = {table_id, 12'(index)};
+    bit [127:0]   data = random_wide();
+    bit [127:0]   expected;
+    int           new_hop = -1;
+    table_change  change = null;
+    ring_frame    request;
+    ring_frame    result;
+    string        label;
+    bit           ring_done = 0;
+    longint       done_cycle = -1;
+    longint       w = -1;
+    longint       start = -1;
+    longint       base = -1;
+    longint       stall_at = -1;
+    longint       offered = -1;
+    int           free_position = -1;
+    int           limit = ring_span(3000);
+    int           waited = 0;
+    packet_record records [$];
+    int           last_id = board.packets_opened - 1;
+    longint       accepted [$];
+    bit           accepted_first [$];
+    bit           accepted_reads [$];     // first beat of a packet that reads the adjacency table
+    longint       drops [$];
+    longint       output_low [$];
+    longint       output_first = -1;
+    longint       output_last = -1;
+    bit           lost [longint];
+    bit           stalled [longint];
+    bit           read_at [longint];
+    longint       departure [$];
+    longint       departure_of [longint];
+    longint       bubbles [$];
+    longint       gaps [$];
+    bit           window_free = 0;
+    bubble_result entry;
+
+    label = $sformatf("bubble trial %0d, %s %s, %s", results.size(), choice(adjacency, "adjacency", "protection"),
+                      choice(opcode == OPCODE_WRITE, "write", "read"),
+                      choice(kind == FREE_NONE, "no free cycle",
+                             $sformatf("%s at B0%s%0d", choice(kind == FREE_GAP, "gap", "stall"), choice(planned < 0, "-", "+"),
+                                       (planned < 0) ? -planned : planned)));
+    if (kind != FREE_NONE && delay < 0) begin
+      report_error($sformatf("%s: no bubble cycle measured to place the free cycle from", label));
+      return;
+    end
+
+    // New entry, mirrored into the model
+    if (opcode == OPCODE_WRITE) begin
+      if (adjacency) begin
+        bit [63:0] value = adjacency_entry(1'b1, 320 + results.size() % 8);
+        change = new(CHANGE_ADJACENCY, index, board.model.adjacency[index], value);
+        board.model.adjacency[index] = value;
+        data[63:0] = value;
+        new_hop = value[8:0];
+      end else begin
+        bit [31:0] value = protection_entry(1'b1, 1, 40 + results.size() % 8);
+        change = new(CHANGE_PROTECTION, index, board.model.protection[index], value);
+        board.model.protection[index] = value;
+        data[31:0] = value;
+        new_hop = value[8:0];
+      end
+      board.add_change(change);
+    end
+    expected = adjacency ? {64'd0, board.model.adjacency[index]} : {96'd0, board.model.protection[index]};
+
+    request = new(8'd0, opcode, STATUS_NEW, address, data);
+    request.label = label;
+    if (change != null)
+      change.request = request;
+    bubble_align();
+    fork
+      // Ring side
+      begin
+        send_frame(request);
+        ring_accesses++;
+        check(!request.lost && request.status() == STATUS_ACCEPTED, $sformatf("%s: %s", label, request.describe()));
+        if (!request.lost && request.status() == STATUS_ACCEPTED) begin
+          poll_result(address, result);
+          check(result.status() == STATUS_DONE, $sformatf("%s: finished with status %0d", label, result.status()));
+          check(result.data() == ((opcode == OPCODE_WRITE) ? 128'd0 : expected),
+                $sformatf("%s: result data %h, expected %h", label, result.data(), (opcode == OPCODE_WRITE) ? 128'd0 : expected));
+          done_cycle = result.status_cycle;
+          if (change != null)
+            change.done_cycle = result.status_cycle;
+        end
+        ring_done = 1;
+      end
+
+      // Core side
+      begin
+        int queued = 0;
+        int position = 0;
+        int after_done = 0;
+        bit feeding = 1;
+        bit first_beat = 1;
+
+        while (request.last_word_cycle < 0 && !ring_done && waited < limit) begin
+          @(posedge clk);
+          #(period_ns * 0.8);
+          waited++;
+        end
+        w = request.last_word_cycle;
+        feeding = (w >= 0);
+
+        // A beat taken in cycle c is in stage 1 in c + 1 and in stage 6 in c + 6. A cycle of m_axis_tready low in t
+        // stops the advance of t + 2, in which the skid holds two entries and takes a write.
+        start = w + 3;
+        if (w >= 0 && delay >= 0)
+          base = w + delay;
+        if (w >= 0 && kind == FREE_GAP) begin
+          free_position = int'(base + planned - start) - (adjacency ? STAGE_ADJACENCY : STAGE_PROTECTION + 1);
+          check(free_position >= 0, $sformatf("%s: the free cycle falls before the stream", label));
+        end
+        if (w >= 0 && kind == FREE_STALL) begin
+          stall_at = base + planned;
+          check(stall_at - 2 > core_cycle + 1, $sformatf("%s: the stall falls before the stream", label));
+          window_ready_low(stall_at - 2, 1);
+        end
+
+        while (feeding || (waited < limit && (send_queue.size() > 0 || sending != null || board.pending.size() > 0 ||
+                                                output_bytes.size() > 0))) begin
+          while (feeding && send_queue.size() < 4) begin
+            int         dest;
+            int         intent;
+            bit         free = (position == free_position);
+            packet_spec spec = bubble_packet(adjacency, free, queued, dest, intent);
+            if (ring_done && !free) begin
+              dest = target_dest;
+              after_done++;
+            end
+            queue_packet(spec, dest, $sformatf("%s packet %0d", label, queued), intent, 0, 0, start);
+            position += (spec.length + 63) / 64;
+            queued++;
+            if (after_done >= 8)
+              feeding = 0;
+          end
+          @(posedge clk);
+          #(period_ns * 0.8);
+          waited++;
+          if (waited >= limit)
+            feeding = 0;
+
+          foreach (board.pending[p])
+            if (board.pending[p].id > last_id) begin
+              records.push_back(board.pending[p]);
+              last_id = board.pending[p].id;
+            end
+          if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+            accepted.push_back(core_cycle);
+            accepted_first.push_back(first_beat);
+            accepted_reads.push_back(first_beat && adjacency && bubble_reads_adjacency(s_axis_tuser[10:0]));
+            first_beat = s_axis_tlast;
+          end else if (s_axis_tvalid === 1'b1)
+            drops.push_back(core_cycle);
+          if (m_axis_tvalid === 1'b1) begin
+            if (output_first < 0)
+              output_first = core_cycle;
+            output_last = core_cycle;
+          end else if (output_first >= 0)
+            output_low.push_back(core_cycle);
+        end
+      end
+    join
+    check(waited < limit, $sformatf("%s: did not drain in %0d cycles", label, limit));
+    if (w < 0 || accepted.size() == 0) begin
+      report_error($sformatf("%s: no stream ran", label));
+      return;
+    end
+
+    // Lost stage-1 slots. With a beat offered in every cycle, ingress holds two beats after a cycle in which it kept
+    // its head (a bubble or a stall), and s_axis_tready is low in the next cycle and in no other.
+    foreach (drops[n])
+      lost[drops[n] - 1] = 1;
+    if (stall_at >= 0) begin
+      stalled[stall_at] = 1;
+      check(lost.exists(stall_at), $sformatf("%s: no s_axis_tready drop in cycle %0d after the stall", label, stall_at + 1));
+    end
+    foreach (drops[n])
+      if (!stalled.exists(drops[n] - 1))
+        bubbles.push_back(drops[n] - 1);
+
+    // Datapath reads. A first beat reads the protection table in its stage-1 slot and a repaired packet the adjacency
+    // table five advancing cycles later.
+    for (longint cycle = accepted[0] + 1; departure.size() < accepted.size() && cycle < accepted[0] + limit; cycle++)
+      if (!lost.exists(cycle) && accepted[departure.size()] < cycle)
+        departure.push_back(cycle);
+    foreach (departure[n]) begin
+      if (accepted_first[n])
+        departure_of[accepted[n]] = departure[n];
+      if (!adjacency && accepted_first[n])
+        read_at[departure[n]] = 1;
+      if (adjacency && accepted_reads[n])
+        read_at[advanced(departure[n], STAGE_ADJACENCY - STAGE_PROTECTION, stalled)] = 1;
+      if (kind == FREE_GAP && !adjacency && !accepted_first[n])
+        offered = departure[n];
+      if (kind == FREE_GAP && adjacency && accepted_first[n] && !accepted_reads[n])
+        offered = advanced(departure[n], STAGE_ADJACENCY - STAGE_PROTECTION, stalled);
+    end
+    if (kind == FREE_STALL)
+      offered = stall_at;
+
+    // No free cycle in the 32 before a bubble
+    foreach (bubbles[n]) begin
+      string found = "";
+      for (longint cycle = bubbles[n] - BUBBLE_WAIT; cycle < bubbles[n]; cycle++)
+        if (!read_at.exists(cycle))
+          found = {found, $sformatf(" %0d (B-%0d)", cycle, bubbles[n] - cycle)};
+      check(found == "", $sformatf("%s: bubble in cycle %0d with a free cycle in the 32 before it, at%s", label, bubbles[n],
+                                   found));
+    end
+
+    // Exactly one bubble without a free cycle
+    if (kind == FREE_NONE) begin
+      check(bubbles.size() == 1, $sformatf("%s: %0d bubbles, expected exactly one", label, bubbles.size()));
+      if (bubbles.size() > 0 && delay < 0) begin
+        delay = int'(bubbles[0] - w);
+        base = bubbles[0];
+        // Word 9 is taken half a ring cycle after its drive, req rises within three ring cycles after that, and the
+        // longest core access takes 44 cycles from req.
+        check(delay > BUBBLE_WAIT && delay <= ring_span(18) + 44,
+              $sformatf("%s: bubble at w + %0d, outside w + 33 to the longest access", label, delay));
+      end
+    end
+
+    // Bubble in B0 unless a free cycle falls in the 32 before it
+    if (base >= 0) begin
+      for (longint cycle = base - BUBBLE_WAIT; cycle < base; cycle++)
+        if (!read_at.exists(cycle))
+          window_free = 1;
+      check(kind != FREE_NONE || !window_free, $sformatf("%s: the stream left a free cycle in the wait", label));
+      if (window_free)
+        check(bubbles.size() == 0, $sformatf("%s: free cycle in the wait, yet a bubble in cycle %0d (B0 %0d)", label,
+                                             (bubbles.size() > 0) ? bubbles[0] : -1, base));
+      else
+        check(bubbles.size() == 1 && bubbles[0] == base,
+              $sformatf("%s: %0d bubbles, first in %0d, expected one in B0 %0d (w %0d)", label, bubbles.size(),
+                        (bubbles.size() > 0) ? bubbles[0] : -1, base, w));
+    end
+
+    // Output gap twelve cycles after the empty slot
+    foreach (output_low[n])
+      if (output_low[n] < output_last)
+        gaps.push_back(output_low[n]);
+    check(gaps.size() == bubbles.size(), $sformatf("%s: %0d output gaps for %0d bubbles", label, gaps.size(), bubbles.size()));
+    if (kind != FREE_STALL && gaps.size() == bubbles.size())
+      foreach (gaps[n])
+        check(gaps[n] == bubbles[n] + LATENCY - STAGE_PROTECTION,
+              $sformatf("%s: output gap in %0d for the bubble in %0d", label, gaps[n], bubbles[n]));
+
+    // No packet late without a bubble or the stall
+    check(drops.size() == bubbles.size() + stalled.num(),
+          $sformatf("%s: %0d s_axis_tready drops for %0d bubbles and %0d stalls", label, drops.size(), bubbles.size(),
+                    stalled.num()));
+    foreach (records[n]) begin
+      longint latency = records[n].output_cycle - records[n].first_cycle;
+      if (kind == FREE_STALL)
+        check(latency <= LATENCY + lost.num(), $sformatf("%s: packet %0d latency %0d", label, records[n].id, latency));
+      else if (departure_of.exists(records[n].first_cycle))
+        check(latency == departure_of[records[n].first_cycle] - records[n].first_cycle - 1 + LATENCY,
+              $sformatf("%s: packet %0d in at %0d latency %0d, expected %0d", label, records[n].id, records[n].first_cycle,
+                        latency, departure_of[records[n].first_cycle] - records[n].first_cycle - 1 + LATENCY));
+      else
+        report_error($sformatf("%s: packet %0d in at %0d not seen by the trial", label, records[n].id, records[n].first_cycle));
+    end
+
+    // New entry in later packets and in a read-back
+    if (opcode == OPCODE_WRITE) begin
+      int used = 0;
+      foreach (records[n])
+        if (records[n].matched != null) begin
+          if (records[n].dest == target_dest && done_cycle >= 0 && records[n].first_cycle > done_cycle) begin
+            check(records[n].matched.next_hop == new_hop, $sformatf("%s: packet %0d after DONE went to %0d, expected %0d",
+                                                                    label, records[n].id, records[n].matched.next_hop,
+                                                                    new_hop));
+            used++;
+          end
+        end
+      check(used > 0, $sformatf("%s: no packet taken after DONE used the entry", label));
+      ring_read_check(table_id, 12'(index), expected);
+    end
+
+    entry.opcode = opcode;
+    entry.kind = kind;
+    entry.offset = (offered >= 0 && base >= 0) ? int'(offered - base) : 0;
+    entry.bubbles = bubbles.size();
+    results.push_back(entry);
+    idle_cycles(ring_span(20));
+  endtask
+
+  function automatic string bubble_offset(int offset);
+    return (offset < 0) ? $sformatf("B-%0d", -offset) : (offset == 0) ? "B" : $sformatf("B+%0d", offset);
+  endfunction
+
+  task automatic bubble_table(bit [3:0] table_id);
+    bubble_result results [$];
+    int           delay = -1;
+    int           stall_offsets [4] = '{-3, -2, -1, 1};
+    string        name = choice(table_id == TABLE_ADJACENCY, "adjacency", "protection");
+    string        lines [3] = '{"", "", ""};
+    string        plain = "";
+    bit           gap_reached [int];
+    bit           stall_reached [int];
+    int           later = 0;
+
+    bubble_trial(table_id, OPCODE_WRITE, FREE_NONE, 0, delay, results);
+    for (int offset = -36; offset <= 3; offset++)
+      bubble_trial(table_id, OPCODE_WRITE, FREE_GAP, offset, delay, results);
+    bubble_trial(table_id, OPCODE_READ, FREE_NONE, 0, delay, results);
+    for (int offset = -3; offset <= 0; offset++)
+      bubble_trial(table_id, OPCODE_READ, FREE_GAP, offset, delay, results);
+    foreach (stall_offsets[n])
+      bubble_trial(table_id, OPCODE_WRITE, FREE_STALL, stall_offsets[n], delay, results);
+    bubble_trial(table_id, OPCODE_WRITE, FREE_NONE, 0, delay, results);
+
+    foreach (results[n]) begin
+      string item = $sformatf(" %s %s", bubble_offset(results[n].offset), choice(results[n].bubbles > 0, "bubble", "none"));
+      if (results[n].kind == FREE_NONE)
+        plain = {plain, $sformatf(", %s %s", choice(results[n].opcode == OPCODE_WRITE, "write", "read"),
+                                  choice(results[n].bubbles == 1, "one bubble", $sformatf("%0d bubbles", results[n].bubbles)))};
+      else if (results[n].kind == FREE_STALL) begin
+        lines[2] = {lines[2], item};
+        stall_reached[results[n].offset] = 1;
+      end else if (results[n].opcode == OPCODE_READ)
+        lines[1] = {lines[1], item};
+      else begin
+        lines[0] = {lines[0], item};
+        gap_reached[results[n].offset] = 1;
+        if (results[n].offset >= 0)
+          later++;
+      end
+    end
+    $display("CHECK ring bubble %s: B = w + %0d without a free cycle (%s); free cycle, write:%s; read:%s; stall:%s; reached %s%s%s and %0d at B or later, stall %s%s",
+             name, delay, plain.substr(2, plain.len() - 1), lines[0], lines[1], lines[2],
+             choice(gap_reached.exists(-3), "B-3 ", ""), choice(gap_reached.exists(-2), "B-2 ", ""),
+             choice(gap_reached.exists(-1), "B-1", ""), later, choice(stall_reached.exists(-2), "B-2 ", ""),
+             choice(stall_reached.exists(-1), "B-1", ""));
+    check(gap_reached.exists(-3) && gap_reached.exists(-2) && gap_reached.exists(-1) && later >= 2,
+          $sformatf("ring bubble %s: the gaps did not reach B-3, B-2, B-1 and B onwards", name));
+    check(stall_reached.exists(-2) && stall_reached.exists(-1),
+          $sformatf("ring bubble %s: the stalls did not reach B-2 and B-1", name));
+  endtask
+
+  task automatic test_ring_bubble();
+    write_standard_tables();
+    bubble_phase_ns = -1.0;
+    bubble_table(TABLE_PROTECTION);
+    bubble_table(TABLE_ADJACENCY);
+    check_counters("after the bubble trials");
+  endtask
+
   // START
   // Inputs idle and both resets asserted from time zero; the crossing run starts from random inputs instead.
   task automatic start_up(bit random_start);
@@ -3033,6 +3481,7 @@ module molokai_tb;
     case (test_name)
       "workload":    watchdog_ns = 400_000;
       "crossing":    watchdog_ns = 400_000;
+      "ring_bubble": watchdog_ns = 400_000;
       default:       watchdog_ns = 300_000;
     endcase
     $display("RUN %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -3049,6 +3498,7 @@ module molokai_tb;
       "ring_reset":   test_ring_reset();
       "crossing":     test_crossing();
       "back_to_back": test_back_to_back();
+      "ring_bubble":  test_ring_bubble();
       default:        report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
