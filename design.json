@@ -1,27 +1,27 @@
 {
   "top": "molokai",
   "files": [
-    "rtl/sram_256x32.v",
-    "rtl/sram_256x64.v",
-    "rtl/sram_256x128.v",
-    "rtl/clock_gate.v",
-    "rtl/sync_cell.v",
-    "rtl/reset_sync.v",
-    "rtl/ingress.v",
-    "rtl/header_parser.v",
-    "rtl/beat_pipeline.v",
-    "rtl/lookup_pipeline.v",
-    "rtl/protection_table.v",
-    "rtl/liveness_vector.v",
-    "rtl/repair_table.v",
-    "rtl/adjacency_table.v",
-    "rtl/rewrite_control.v",
-    "rtl/byte_realigner.v",
-    "rtl/egress_buffer.v",
-    "rtl/table_access.v",
-    "rtl/counters.v",
-    "rtl/ring_node.v",
-    "rtl/molokai.v"
+    "build/bubble/src/rtl/sram_256x32.v",
+    "build/bubble/src/rtl/sram_256x64.v",
+    "build/bubble/src/rtl/sram_256x128.v",
+    "build/bubble/src/rtl/clock_gate.v",
+    "build/bubble/src/rtl/sync_cell.v",
+    "build/bubble/src/rtl/reset_sync.v",
+    "build/bubble/src/rtl/ingress.v",
+    "build/bubble/src/rtl/header_parser.v",
+    "build/bubble/src/rtl/beat_pipeline.v",
+    "build/bubble/src/rtl/lookup_pipeline.v",
+    "build/bubble/src/rtl/protection_table.v",
+    "build/bubble/src/rtl/liveness_vector.v",
+    "build/bubble/src/rtl/repair_table.v",
+    "build/bubble/src/rtl/adjacency_table.v",
+    "build/bubble/src/rtl/rewrite_control.v",
+    "build/bubble/src/rtl/byte_realigner.v",
+    "build/bubble/src/rtl/egress_buffer.v",
+    "build/bubble/src/rtl/table_access.v",
+    "build/bubble/src/rtl/counters.v",
+    "build/bubble/src/rtl/ring_node.v",
+    "build/bubble/src/rtl/molokai.v"
   ],
   "inc": [],
   "clocks": [
@@ -68,7 +68,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=crossing",
-      "+test=back_to_back"
+      "+test=back_to_back",
+      "+test=ring_bubble"
     ]
   },
   "spec": "doc/plan.rst",

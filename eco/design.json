@@ -69,7 +69,8 @@
       "+test=ring_reset",
       "+test=crossing",
       "+test=back_to_back",
-      "+test=punt"
+      "+test=punt",
+      "+test=ring_bubble"
     ]
   },
   "spec": "doc/plan.rst",

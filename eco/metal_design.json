@@ -70,7 +70,8 @@
       "+test=crossing",
       "+test=back_to_back",
       "+test=punt",
-      "+test=no_repair"
+      "+test=no_repair",
+      "+test=ring_bubble"
     ]
   },
   "spec": "doc/plan.rst",

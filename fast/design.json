@@ -1,27 +1,27 @@
 {
   "top": "molokai",
   "files": [
-    "build/fast/src/rtl/sram_256x32.v",
-    "build/fast/src/rtl/sram_256x64.v",
-    "build/fast/src/rtl/sram_256x128.v",
-    "build/fast/src/rtl/clock_gate.v",
-    "build/fast/src/rtl/sync_cell.v",
-    "build/fast/src/rtl/reset_sync.v",
-    "build/fast/src/rtl/ingress.v",
-    "build/fast/src/rtl/header_parser.v",
-    "build/fast/src/rtl/beat_pipeline.v",
-    "build/fast/src/rtl/lookup_pipeline.v",
-    "build/fast/src/rtl/protection_table.v",
-    "build/fast/src/rtl/liveness_vector.v",
-    "build/fast/src/rtl/repair_table.v",
-    "build/fast/src/rtl/adjacency_table.v",
-    "build/fast/src/rtl/rewrite_control.v",
-    "build/fast/src/rtl/byte_realigner.v",
-    "build/fast/src/rtl/egress_buffer.v",
-    "build/fast/src/rtl/table_access.v",
-    "build/fast/src/rtl/counters.v",
-    "build/fast/src/rtl/ring_node.v",
-    "build/fast/src/rtl/molokai.v"
+    "build/fast/bubble/src/rtl/sram_256x32.v",
+    "build/fast/bubble/src/rtl/sram_256x64.v",
+    "build/fast/bubble/src/rtl/sram_256x128.v",
+    "build/fast/bubble/src/rtl/clock_gate.v",
+    "build/fast/bubble/src/rtl/sync_cell.v",
+    "build/fast/bubble/src/rtl/reset_sync.v",
+    "build/fast/bubble/src/rtl/ingress.v",
+    "build/fast/bubble/src/rtl/header_parser.v",
+    "build/fast/bubble/src/rtl/beat_pipeline.v",
+    "build/fast/bubble/src/rtl/lookup_pipeline.v",
+    "build/fast/bubble/src/rtl/protection_table.v",
+    "build/fast/bubble/src/rtl/liveness_vector.v",
+    "build/fast/bubble/src/rtl/repair_table.v",
+    "build/fast/bubble/src/rtl/adjacency_table.v",
+    "build/fast/bubble/src/rtl/rewrite_control.v",
+    "build/fast/bubble/src/rtl/byte_realigner.v",
+    "build/fast/bubble/src/rtl/egress_buffer.v",
+    "build/fast/bubble/src/rtl/table_access.v",
+    "build/fast/bubble/src/rtl/counters.v",
+    "build/fast/bubble/src/rtl/ring_node.v",
+    "build/fast/bubble/src/rtl/molokai.v"
   ],
   "inc": [],
   "clocks": [
@@ -51,9 +51,9 @@
   "bench": {
     "top": "molokai_tb",
     "files": [
-      "build/fast/src/model/molokai_model_pkg.sv",
-      "build/fast/src/tb/molokai_tb_pkg.sv",
-      "build/fast/src/tb/molokai_tb.sv"
+      "build/fast/bubble/src/model/molokai_model_pkg.sv",
+      "build/fast/bubble/src/tb/molokai_tb_pkg.sv",
+      "build/fast/bubble/src/tb/molokai_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -70,11 +70,12 @@
       "+test=crossing",
       "+test=back_to_back",
       "+test=punt",
-      "+test=no_repair"
+      "+test=no_repair",
+      "+test=ring_bubble"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/fast/src/model/molokai_model_pkg.sv",
+  "model": "build/fast/bubble/src/model/molokai_model_pkg.sv",
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x64",

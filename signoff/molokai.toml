@@ -2,9 +2,9 @@ include = "signoff/molokai.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/molokai.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "build/bubble/synth/molokai.v"
+def = "build/bubble/layout/final.def"
+gds = "build/bubble/layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -75,3 +75,25 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
+
+# RING BUBBLE FIX
+# The fix is an ECO on the frozen routed database. The ports, their pins and order, the outline and every frozen
+# cell's place stay.
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_073996_", "rebuffer4891"]
+reason = "_073996_ and rebuffer4891 drove the bubble register's data input from the old condition, which the fix's two cells replace"
+
+# The fix changes one register's data input. Its cone, cut where a frozen logic net has the same function
+# (scripts/eco_cones.py), is two cells, and that input may take one hold cell, so at most 2 + 1 = 3 cells are added.
+[[goal]]
+figure = "cells_added"
+max = 3
+
+# The two cells drive two new nets and read seven frozen ones, and a hold cell adds one more. The old condition, a
+# four-input gate behind a buffer, goes, which leaves the buffer's output and the gate's four inputs to route again.
+# So at most 2 + 7 + 1 + 1 + 4 = 15 nets are routed again.
+[[goal]]
+figure = "nets_rerouted"
+max = 15

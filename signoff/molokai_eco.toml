@@ -77,10 +77,10 @@ input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 
 # LATE CHANGE
-# The punt change is an ECO on the frozen routed database. The ports, their pins and order, the outline and
-# every frozen cell's place stay.
+# The punt change is an ECO on the mended routed database, which carries the ring bubble fix. The ports, their
+# pins and order, the outline and every cell's place stay.
 [frozen]
-start = "build/layout/final.def"
+start = "build/bubble/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_075892_", "_075893_"]
 reason = "_075892_ and _075893_ were the buffers that tied m_axis_tuser[9] and [10] to 0; the punt flag and the reason code's low bit drive those ports now"

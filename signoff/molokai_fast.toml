@@ -2,9 +2,9 @@ include = "signoff/molokai_fast.limits.toml"
 design = "fast/design.json"
 
 [files]
-synth = "build/fast/synth/molokai.v"
-def = "build/fast/layout/final.def"
-gds = "build/fast/layout/final.gds"
+synth = "build/fast/bubble/synth/molokai.v"
+def = "build/fast/bubble/layout/final.def"
+gds = "build/fast/bubble/layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -77,9 +77,10 @@ input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 
 # 1.2 GHZ SPEED GRADE
-# A new layout of the released function, in the frozen block's die and pin slot, so that the DPU floorplan takes
-# either block: every port, pin shape, pin order and the outline stay as the frozen block's routed layout has them.
+# A new layout of the released function with the ring bubble fix made on it as on the frozen block, in the frozen
+# block's die and pin slot, so that the DPU floorplan takes either block: every port, pin shape, pin order and the
+# outline stay as the frozen block's mended routed layout has them.
 [frozen]
-start = "build/layout/final.def"
+start = "build/bubble/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade drops into the slot of the released abstract, so its pins and die are the frozen block's"
