@@ -652,10 +652,12 @@ part that the ports cannot show.
        with nothing stalled c0 + 5 seen and c0 + 6 not, by counter 4 in the
        frozen database.
    * - a ring access and a lookup on the protection or adjacency table
-     - ``test=stalls``, ``test=tables``
+     - ``test=stalls``, ``test=tables``, ``test=ring_bubble``
      - With a lookup every cycle each ring read costs exactly one input
        stall, after the 32-cycle wait. With a lookup every other cycle it
-       costs none. A protection and an adjacency write and an epoch flip
+       costs none. One free cycle, from a gap in the reads or a stall, at
+       every cycle of the wait and a few either side, for both tables
+       (finding W1). A protection and an adjacency write and an epoch flip
        with packets on both sides of the port rule: the last packet on the
        old entry leaves 2 cycles before word 9 arrives and the first taken
        after DONE uses the new entry.
@@ -880,3 +882,35 @@ wait show one.
        that the answer came within 40 ns of the release.
      - ``test=back_to_back`` at 833 ps and 0.9 ns; at 1.0 GHz the first
        read is accepted as before
+
+Ring bubble after a found free cycle
+====================================
+
+The fault below was found at the ports in every database after release
+1.6: the earlier tests placed no free cycle in the last cycles of a wait.
+It is fixed in the RTL as a patch, carried into every database by an ECO,
+and covered by ``test=ring_bubble`` in every configuration's bench (record
+R24, *R24 and R25: the ring bubble after a found free cycle*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A ring access to the protection or adjacency table that finds its
+       free cycle in the 31st or 32nd cycle of its wait is performed in it,
+       and a bubble still comes at the end of the wait, so every packet
+       behind it is one cycle late. ``table_access`` cancelled the bubble
+       only on the tables' done pulse, which comes two cycles after the
+       access is issued.
+     - medium
+     - The bubble is loaded only while the table reports the request still
+       waiting (``ring_wait``: request held, none of its own cycles in
+       flight, a datapath read taking the cycle).
+     - ``test=ring_bubble``, failing on the frozen RTL at 1.0 ns, 0.9 ns
+       and 833 ps and passing on the mended RTL of every database

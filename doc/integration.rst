@@ -9,13 +9,16 @@ what the layout and the run records add.
 Views
 -----
 
-Three databases are handed over: the frozen block, the late change (punt on a down egress next hop), which is
-an ECO on the frozen routed database, and the second late change (punt with reason 2 when no repair path
-exists), which is made in metal alone from spare cells on the ECO's routed database. All three have the same
-outline, pins and macro placements, and the second change keeps every cell of the first. ``make views`` builds
-the three sets and the grade's below, and ``make signoff`` rebuilds them from the sources. Views are built,
-not kept in the repository. The file names are the same in every folder, ``build/layout/`` for the frozen
-block, ``build/eco/layout/`` for the ECO and ``build/metal_eco/layout/`` for the metal database.
+Three databases are handed over: the frozen block, which is the frozen routed layout with the ring bubble
+fix made on it as an ECO, the late change (punt on a down egress next hop), which is an ECO on the frozen
+block's database, and the second late change (punt with reason 2 when no repair path exists), which is made
+in metal alone from spare cells on the ECO's routed database. All three have the same outline, pins and macro
+placements, and each change keeps every cell of the database before it but those that it names. ``make
+views`` builds the three sets and the grade's below, and ``make signoff`` rebuilds them from the sources.
+Views are built, not kept in the repository. The file names are the same in every folder,
+``build/bubble/layout/`` for the frozen block, ``build/eco/layout/`` for the ECO and
+``build/metal_eco/layout/`` for the metal database. ``build/layout/`` holds the frozen layout without the
+fix, from which the fix starts; it is not handed over.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +58,9 @@ block, ``build/eco/layout/`` for the ECO and ``build/metal_eco/layout/`` for the
      - later changes in metal alone: each spare's instance, master, lower-left corner in um and whether
        it is free or used, written from the routed DEF by ``scripts/spare_list.py``
 
-The frozen and ECO databases differ only in the late change's cells and nets (the ECO run record counts
-them), and in ``m_axis_tuser[9]`` and ``[10]``, which the ECO drives and the frozen block ties to 0. The
+The frozen block's database differs from the frozen layout in the fix's two cells, the two that it removes
+and 11 nets. The frozen and ECO databases differ only in the late change's cells and nets (the ECO run record
+counts them), and in ``m_axis_tuser[9]`` and ``[10]``, which the ECO drives and the frozen block ties to 0. The
 metal database has the ECO's cells, fill included, in the same places. Only spares change their nets,
 and ``m_axis_tuser[11]`` is driven as well (its run record lists the spares used and the nets routed
 again). The SRAM macros
@@ -67,8 +71,9 @@ The 1.2 GHz grade
 -----------------
 
 The grade ``molokai_fast`` is a fourth database with the metal database's function, laid out afresh at
-833 ps: ``make fast`` builds it and its views in ``build/fast/layout/``, with the same file names as the
-table above (``final.gds``, ``final.odb`` and ``final.def``, and under ``views/`` the netlist with scan,
+833 ps and given the ring bubble fix by the same ECO: ``make fast`` builds it and its views in
+``build/fast/bubble/layout/`` (the layout without the fix is in ``build/fast/layout/``), with the same
+file names as the table above (``final.gds``, ``final.odb`` and ``final.def``, and under ``views/`` the netlist with scan,
 the abstract, the timing views and parasitics at the slow and fast corners, the SDC of each mode, the scan
 chain order and the spare list). Its die, core, pins (name, layer, shape, place and order) and macros are
 the frozen block's, as sign-off's ``[frozen]`` table and the floorplan check compare them, so the top

@@ -1138,14 +1138,41 @@ Spares are counted apart in every figure: placed cells, hold cells, the
 threshold share and utilization. Routed utilization is 59.85% with the spares
 and 59.23% without them (R12), 59.75% and 59.13% on the gated base (R14).
 
+Ring bubble fix
+===============
+
+The bubble register of ``table_access`` is loaded, at the 32nd cycle of a
+wait, from ``ring_wait`` of the protection or the adjacency table. A table
+raises ``ring_wait`` while its ring request is held, none of the access's own
+cycles (issue, data, done) is in flight, and a datapath read takes the cycle.
+An access that is issued in that cycle or before it therefore raises no
+bubble, and one that has found no free cycle raises it as section Register
+ring and crossing gives.
+
+Every database carries the fix. It lands as an ECO on the routed frozen
+database, with the flow of section ECO flow, and the mended database is the
+frozen block that is signed off and handed over. The punt change is made on
+the mended database, the metal change on the punt database, and the 1.2 GHz
+grade gets the same ECO on its own routed layout. The frozen RTL stays as it
+is, and the fix is a patch that make applies to a copy of the sources, ahead
+of the late changes' patches.
+
+The fix changes one register's input. Its cone is cut wherever a logic net
+of the routed database already carries the same function, so the ECO reads
+the tables' existing read and issue logic instead of copying it, down to two
+cells. With at most one hold cell on the register's input, the ECO adds at
+most three cells and routes at most 15 nets again (the frozen block's
+configuration gives the count), and every other cell keeps its place.
+
 Late change
 ===========
 
 When the relooked-up egress next hop is also down, the late change marks the
 packet for punt instead of forwarding it on the repair path. It lands as an
-ECO on the routed frozen database. The frozen RTL, testbench, reference model
-and scripts stay as they are, so make still rebuilds the frozen database, and
-the change is a set of patches that make applies to a copy of the sources.
+ECO on the mended routed database (section Ring bubble fix). The frozen RTL,
+testbench, reference model and scripts stay as they are, so make still
+rebuilds the frozen database, and the change is a set of patches that make
+applies to a copy of the sources.
 
 Punt decision
 -------------
@@ -1206,9 +1233,9 @@ self-check get the same change as a patch.
 ECO flow
 --------
 
-The ECO is a script on the routed frozen database. Outline, pins, macro
-placements and the power grid stay, and every frozen cell keeps its place and
-size. The script works in this order:
+The ECO is a script on the routed database that it starts from. Outline,
+pins, macro placements and the power grid stay, and every cell of that
+database keeps its place and size. The script works in this order:
 
 * the patched RTL is synthesized with the frozen settings
 * the fill cells are taken out, and the changed registers and their fan-in
