@@ -12,7 +12,7 @@ molokai,max_delays_ns,1
 molokai,period_ns,1
 molokai,power_mw,57.6954
 molokai,setup_slack_ns,0.132567
-molokai,synth_cells,46030
+molokai,synth_cells,45730
 molokai,timed_endpoints,86563
 molokai,wire_length_um,507431
 molokai_eco,bench_cycles,26303
@@ -28,7 +28,7 @@ molokai_eco,max_delays_ns,1
 molokai_eco,period_ns,1
 molokai_eco,power_mw,57.7737
 molokai_eco,setup_slack_ns,0.132183
-molokai_eco,synth_cells,45832
+molokai_eco,synth_cells,45630
 molokai_eco,timed_endpoints,86602
 molokai_eco,wire_length_um,508231
 molokai_fast,bench_cycles,28277
@@ -44,7 +44,7 @@ molokai_fast,max_delays_ns,0.833
 molokai_fast,period_ns,0.833
 molokai_fast,power_mw,61.8223
 molokai_fast,setup_slack_ns,0.042554
-molokai_fast,synth_cells,45996
+molokai_fast,synth_cells,47127
 molokai_fast,timed_endpoints,86654
 molokai_fast,wire_length_um,497819
 molokai_metal_eco,bench_cycles,26303
@@ -60,6 +60,6 @@ molokai_metal_eco,max_delays_ns,1
 molokai_metal_eco,period_ns,1
 molokai_metal_eco,power_mw,57.7916
 molokai_metal_eco,setup_slack_ns,0.131351
-molokai_metal_eco,synth_cells,45886
+molokai_metal_eco,synth_cells,45969
 molokai_metal_eco,timed_endpoints,86654
 molokai_metal_eco,wire_length_um,509586
