@@ -68,8 +68,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=crossing",
-      "+test=back_to_back",
-      "+test=ring_bubble"
+      "+test=back_to_back"
     ]
   },
   "spec": "doc/plan.rst",

@@ -69,8 +69,7 @@
       "+test=ring_reset",
       "+test=crossing",
       "+test=back_to_back",
-      "+test=punt",
-      "+test=ring_bubble"
+      "+test=punt"
     ]
   },
   "spec": "doc/plan.rst",

@@ -320,7 +320,7 @@ diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
    // TEST: OUTCOMES
    task automatic test_outcomes();
      packet_spec   spec;
-@@ -3900,6 +4161,7 @@
+@@ -3906,6 +4167,7 @@
        "ring_reset":   test_ring_reset();
        "crossing":     test_crossing();
        "punt":         test_punt();

@@ -378,7 +378,7 @@ diff -ruN a/tb/molokai_tb.sv b/tb/molokai_tb.sv
    // TEST: OUTCOMES
    task automatic test_outcomes();
      packet_spec   spec;
-@@ -3497,6 +3769,7 @@
+@@ -3503,6 +3775,7 @@
        "core_reset":   test_core_reset();
        "ring_reset":   test_ring_reset();
        "crossing":     test_crossing();

@@ -70,8 +70,7 @@
       "+test=crossing",
       "+test=back_to_back",
       "+test=punt",
-      "+test=no_repair",
-      "+test=ring_bubble"
+      "+test=no_repair"
     ]
   },
   "spec": "doc/plan.rst",

@@ -71,7 +71,7 @@ fast_steps() {
 }
 step fast_grade fast_steps
 # Its placed layout keeps the frozen block's placed die, pins and macros, and the check fails on a moved pin.
-fast_placed="FAST_CHECK_DEF=../layout/5_place.def FAST_FROZEN_DEF=build/layout/5_place.def"
+fast_placed="FAST_CHECK_DEF=../layout/5_place.def FAST_FROZEN_DEF=build/layout/5_place.def FAST_CHECK_NETLIST=build/fast/synth/molokai.v"
 step fast_floorplan make --no-print-directory fast_check_floorplan $fast_placed
 step fast_pin_fault make --no-print-directory fast_check_pin_fault $fast_placed FAST_PIN_FAULT_DIR=build/ci/pin_fault
 

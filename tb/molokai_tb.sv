@@ -3481,6 +3481,7 @@ module molokai_tb;
     case (test_name)
       "workload":    watchdog_ns = 400_000;
       "crossing":    watchdog_ns = 400_000;
+      "tables":      watchdog_ns = 700_000;
       "ring_bubble": watchdog_ns = 400_000;
       default:       watchdog_ns = 300_000;
     endcase
@@ -3492,7 +3493,12 @@ module molokai_tb;
       "outcomes":     test_outcomes();
       "backpressure": test_backpressure();
       "stalls":       test_stalls();
-      "tables":       test_tables();
+      "tables": begin
+        test_tables();
+        core_reset();
+        idle_cycles(ring_span(100));
+        test_ring_bubble();
+      end
       "events":       test_events();
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
