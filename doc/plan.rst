@@ -1747,15 +1747,20 @@ The figures above that runs have since measured:
      - worst loss from the global-route estimate to the routed extraction of
        endpoints near the margin: 4.2 ps at registers, 10.4 ps at SRAM inputs
      - R10, on release 1.0's database
+   * - ring bubble fix, at most 3 cells and 15 nets
+     - 2 cells added, 2 removed, none moved, 13 nets routed again; setup
+       +133.2 ps at SS, hold +7.2 ps at FF; the same two cells on the grade
+     - R24, R26
    * - late change, 3 + ``SKID_DEPTH`` flops beside their groups
-     - 39 cells added, 2 removed, none moved, 76 nets routed again; setup
-       +132.2 ps at SS, hold +7.3 ps at FF
-     - R14 (first made as E1 on release 1.0's database, then in R12)
+     - 39 cells added, 2 removed, none moved, 78 nets routed again; setup
+       +133.1 ps at SS, hold +7.2 ps at FF
+     - R26 on the mended database (76 nets on the frozen one in R14; first
+       made as E1 on release 1.0's database, then in R12)
    * - second late change, 6 + ``SKID_DEPTH`` flops from spares
      - 10 registers and 48 gates on 58 spares, no spare hold pad, no cell
-       added, 129 nets routed again; setup +131.4 ps at SS, hold +7.3 ps at
+       added, 126 nets routed again; setup +130.9 ps at SS, hold +7.2 ps at
        FF
-     - R14 (first made as E2 in R12)
+     - R26 (129 nets in R14; first made as E2 in R12)
    * - power and IR drop
      - 57.7 mW, 0.59% at SS (97.9 mW before the SRAM clock gates, R13)
      - R14

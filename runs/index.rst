@@ -283,8 +283,46 @@ layer adjustment of 0.25 leaves, all with real tracks free), and area is standar
      - 0
      - 9,523.6, 9,528.5, 9,528.5 and 9,556.0 (spares included)
 
-``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote, last on R14's
-layouts of the three configurations and, from R22, on R19's layout of the 1.2 GHz grade.
+   * - R24
+     - 3ec505d to 518e531
+     - ring bubble fix: the ring bubble trials (``test=ring_bubble``, run in ``test=tables``) fail on the frozen RTL at three periods (24 errors) and
+       passes on the mended RTL; the ECO on the four routed databases (2 cells added and 2 removed on the
+       frozen layout and the grade, the punt and metal changes again on the mended database), each proved
+       equivalent to its RTL; sign-off's layout, logic, timing and deck checks pass on all four
+     - 53,357, 53,394, 53,394 and 53,457 (spares apart)
+     - +133.2, +133.1, +130.9 and +42.6
+     - 0
+     - +7.2, +7.2, +7.2 and +6.8 (FF)
+     - 0
+     - 0
+     - 9,523.6, 9,528.6, 9,528.6 and 9,556.0 (spares included)
+   * - R25
+     - 98730e3
+     - ``--only bench,size --record`` on the four: bench figures unchanged, synthesized counts of the
+       mended netlists recorded
+     - 45,730, 45,630, 45,969 and 47,127 synthesized
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R26
+     - 518e531
+     - release 1.7: clean ``make signoff`` of the four with ``--release``: SIGNOFF PASS on all four (the
+       frozen block's step signed off again with its own output folder, which a stopped run had taken), 42
+       of 43 steps, every own check passed, the six routed DEFs equal to R24's
+     - 53,357, 53,394, 53,394 and 53,457 (spares apart)
+     - +133.2, +133.1, +130.9 and +42.6
+     - 0
+     - +7.2, +7.2, +7.2 and +6.8 (FF)
+     - 0
+     - 0
+     - 9,523.6, 9,528.6, 9,528.6 and 9,556.0 (spares included)
+
+``signoff.csv`` holds the figures that the sign-off command's ``--record`` option wrote: the bench and
+synthesis figures from R25 on the four mended databases, and the others from R14's layouts of the three
+1.0 GHz configurations and R19's layout of the 1.2 GHz grade (recorded in R22), which R26 meets within 2%.
 
 Records
 -------
@@ -313,3 +351,4 @@ Records
    release_1_5
    r21_bench_ring_time
    release_1_6
+   r24_ring_bubble
